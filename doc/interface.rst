@@ -180,7 +180,9 @@ All request and result signals are sampled and driven on the rising edge of
 A transfer takes place on a rising edge of ``clk`` at which both valid and ready
 are high. ``req_valid`` may rise and fall freely, and the request fields are
 read only on a transfer. ``res_valid`` stays high and the result fields stay
-stable until the transfer.
+stable until the transfer. While ``res_valid`` is low, ``res_tag``,
+``res_mask`` and ``res_flags`` are 0. ``apb_prdata`` and ``apb_pslverr`` are 0
+in every cycle in which ``apb_pready`` is low.
 
 Table format
 ------------
@@ -225,6 +227,22 @@ only bit 0 set gives ``crc = 8'h07``, and ``key[126:0] = 0`` gives 0.
 
 Because the six low VLAN bits are folded into the index, a stored key together
 with its index gives back the whole (VLAN, group) pair.
+
+.. list-table:: Worked examples
+   :header-rows: 1
+
+   * - Request
+     - Key
+     - crc
+     - Index
+   * - IPv4, VLAN 0x123, group 239.1.2.3
+     - ``128'h8400_0000_0000_0000_0000_0000_ef01_0203``
+     - ``8'hf6``
+     - ``8'hd5``
+   * - IPv6, VLAN 0x0a5, group ff0e::1:203
+     - ``128'hc20e_0000_0000_0000_0000_0000_0001_0203``
+     - ``8'hc8``
+     - ``8'hed``
 
 The source is ``req_source`` for IPv6 and ``{96'b0, req_source[31:0]}`` for
 IPv4. Software stores IPv4 sources in the same zero-extended form.
@@ -377,8 +395,9 @@ Each further bucket that a walk reads takes one cycle from request admission:
 requests overlap.
 
 Results leave in the order in which they complete. Lookups that read only their
-first bucket complete in request order. A lookup that walks further can be
-overtaken by later requests, and the tag identifies its result.
+first bucket complete in request order, and no later request overtakes them.
+A lookup that walks further can be overtaken by later requests, and the tag
+identifies its result.
 
 At most 16 lookups are in flight, from request transfer to result transfer.
 With ``res_ready`` low, ``req_ready`` falls once 16 results are held or
@@ -496,8 +515,10 @@ these end with ``apb_pslverr`` low unless a refusal below applies.
      - 0
      - Staged SRCLIST word, k = 0 to 3 (bits 127:107 read 0)
 
-Counters (RC) count up and wrap at 2^32. A write of any value clears the
-counter. Counters advance when a result is formed, before it leaves the port.
+Counters (RC) count up and wrap at 2^32. A read leaves them unchanged, and a
+write of any value clears the counter. Counters advance when a result is
+formed, before it leaves the port. Register bits not named in the table read 0
+and ignore writes.
 
 Refusals
 ~~~~~~~~

@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through the design and
+reported faults that they could show. A second reading of the plan added the
+cases marked S. The plan and the interface specification carry every fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A drain waiting for "no walk in flight" never finishes under back-to-back
+       second-bucket lookups, so unlinked buckets can never be reused.
+     - Serious
+     - DRAIN marks the contexts and reservations in use when it is issued and
+       finishes when each has ended, which WALK_LIMIT bounds.
+     - Bench run ``test=drain``
+   * - R2
+     - ``rst_n`` falls just after an edge with ``req_valid`` high. The reset
+       reaches the synchronizer output at once but ``req_ready`` is a flop, so
+       the parser sees a transfer while the input register is being reset.
+     - Serious
+     - ``req_ready`` and ``res_valid`` are ANDed with the synchronized core
+       reset.
+     - Bench run ``test=core_reset``
+   * - R3
+     - A core reset during a CPU read leaves the core half of the crossing
+       silent, so ``apb_pready`` never rises. A core reset right after a write
+       repeats it.
+     - Serious
+     - Both halves of the crossing are reset only by the APB reset. The core
+       half answers with an error while the core is in reset or clearing.
+     - Bench run ``test=core_reset``
+   * - R4
+     - A 2 ns APB reset just after an access phase releases the core half before
+       the APB half has reset, so the core half performs the abandoned write and
+       then sees a spurious request.
+     - Serious
+     - The core half is reset from the APB domain's synchronized reset, after
+       the APB half. Minimum lengths of both resets are specified.
+     - Bench run ``test=apb_reset``
+   * - R5
+     - The buses along the strip need about 1,380 of about 1,550 free tracks at
+       the cut beside the select channel, with M6 over the macros the only
+       layer along the strip.
+     - Serious
+     - Staging registers sit beside their macros and are reached over one
+       32-bit CPU bus, so the cut carries about 500 wires. The physical design
+       notes keep a table of tracks at each cut.
+     - Global route with no overflow, and its congestion map
+   * - R6
+     - Locking 3, 5 and 9 mW per macro on top of the Liberty's own 2.7 mW
+       models 104 mW of macros instead of 66.
+     - Serious
+     - The sign-off power adds 0.3, 2.3 and 6.3 mW.
+     - Sign-off power report, each macro against its figure
+   * - R7
+     - One feed point per bump at a 50 um pitch gives 4 to 5% of drop at
+       2.5 W/mm2.
+     - Minor
+     - Feed points model pad-wide bump contacts at 50 um or less, and the grid
+       is sized for the 1.0 GHz revision.
+     - Sign-off drop check
+   * - R8
+     - Software changes a mode by read, modify and write of the whole entry,
+       and a sweep expires a port in between, so the write revives it.
+     - Minor
+     - ENTRY_WRITE has a write enable for each of its three words.
+     - Bench run ``test=aging``
+   * - R9
+     - An IPv4 request with stale upper source bits never matches and walks the
+       whole chain.
+     - Minor
+     - IPv4 group and source are zero-extended in S1.
+     - Bench run ``test=walks``
+   * - R10
+     - An SRAM clock taken 50 ps early by buffer delay is only about 27 ps early
+       at FF, short of the macros' 50 ps hold.
+     - Minor
+     - A balanced tap for each macro, at least 35 ps early at FF and about
+       65 ps at SS.
+     - Hold at FF at every macro input, and the skew report
+   * - R11
+     - 40 ps of setup margin does not cover the 41.7 ps that the clock raise
+       takes from every internal path.
+     - Minor
+     - The base flow repairs with 60 ps of margin, and the ECO is budgeted by
+       instance count.
+     - Base slack at 960 MHz and its spread from 0 to 60 ps
+   * - R12
+     - Smaller cases: the step limit must reset nonzero, clock-gate enables
+       must include the reset, a refresh of a port above 47 must be refused,
+       pruning a port above 47 must clear nothing, and a transfer whose setup
+       cycle fell inside the APB reset release must be served.
+     - Minor
+     - Each is stated in the interface specification.
+     - Bench runs ``test=table``, ``test=walks``, ``test=apb_reset``
+   * - S1
+     - A reset asserted asynchronously into synchronous-reset flops reaches some
+       of them at one edge and others at the next. The core half can lose its
+       address but keep its write strobe and write 0 to address 0, and
+       ``req_ready`` can fall inside the parser's part of the cycle.
+     - Serious
+     - Both reset pins are synchronized on assertion as well as release, and
+       ``req_ready`` and ``res_valid`` are gated by the synchronizer's output
+       flop.
+     - Bench runs ``test=core_reset`` and ``test=apb_reset``
+   * - S2
+     - An APB reset during a CPU ENTRY_WRITE leaves the command in the engine.
+       Software restages another entry, and the engine writes a mix of the two.
+     - Serious
+     - Writes to the staging registers and to CMD are refused while
+       STATUS.BUSY is set, so a staged entry is written whole.
+     - Bench run ``test=apb_reset``
+
+Checked and found sound
+-----------------------
+
+The reviewers found these sound: the key and index scheme, the mask merge for
+INCLUDE and EXCLUDE ports, the 7-cycle latency, the result credits and walk
+reservations, freedom from deadlock with ``res_ready`` held low, macro
+ownership by stage, the table clear, the scan chain count, the outline, the pin
+counts, and the setup budget of every stage at 1.000 ns.
