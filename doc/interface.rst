@@ -686,9 +686,9 @@ margin for the sampling of an asynchronous edge.
 APB reset
 ~~~~~~~~~
 
-``apb_rst_n`` takes effect in the APB half of the crossing at the second or
-third rising edge of ``apb_clk`` after it falls. ``apb_pready`` and
-``apb_pslverr`` are then low and ``apb_prdata`` is 0. The reset, once
+``apb_rst_n`` reaches the APB half of the crossing at the second or third
+rising edge of ``apb_clk`` after it falls, and from the next edge
+``apb_pready`` and ``apb_pslverr`` are low and ``apb_prdata`` is 0. The reset, once
 synchronized in the APB domain, is synchronized again into the core domain and
 resets the core half of the crossing. The core half is therefore reset after
 the APB half and released after it, so it never acts on a request that the APB
