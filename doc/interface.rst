@@ -400,9 +400,14 @@ A lookup that walks further can be overtaken by later requests, and the tag
 identifies its result.
 
 At most 16 lookups are in flight, from request transfer to result transfer.
-With ``res_ready`` low, ``req_ready`` falls once 16 results are held or
-pending, and no result is lost. The block also holds at most ``WALK_CONTEXTS``
-lookups (16) between request transfer and the end of their walk.
+With ``res_ready`` low, ``req_ready`` falls once 16 lookups are in flight, and
+no result is lost. A lookup also holds one of ``WALK_CONTEXTS`` (16) walk
+contexts from its request transfer to the end of its walk, so at most that
+many lookups are between those two points.
+
+A walk step of one lookup takes 6 cycles from one bucket's read to the next,
+and steps of different lookups overlap. Slots are given to maintenance first,
+then to walk steps, then to new lookups.
 
 Registers
 ---------
@@ -517,8 +522,9 @@ these end with ``apb_pslverr`` low unless a refusal below applies.
 
 Counters (RC) count up and wrap at 2^32. A read leaves them unchanged, and a
 write of any value clears the counter. Counters advance when a result is
-formed, before it leaves the port. Register bits not named in the table read 0
-and ignore writes.
+formed and read the new value from the second cycle after it. A write that
+clears a counter wins over an event in the same cycle. Register bits not named
+in the table read 0 and ignore writes.
 
 Refusals
 ~~~~~~~~
@@ -534,7 +540,10 @@ Commands
 ~~~~~~~~
 
 A write to CMD starts a command. STATUS.BUSY is set from the write until the
-command has finished. Staged words are moved to and from the table by
+command has finished, and for a command that reads the table the staged words
+are then in place. NONE and SWEEP do not set STATUS.BUSY. A pending command
+is served before the next sweep step, never between a step's read and its
+write. Staged words are moved to and from the table by
 commands, a whole word in one maintenance slot.
 
 .. list-table::
@@ -610,7 +619,9 @@ Aging
 ~~~~~
 
 With CTRL.AGE_EN set, a timer counts ``clk`` cycles and ticks every
-AGE_PERIOD + 1 cycles. A tick starts a sweep, or is dropped and counted in
+AGE_PERIOD + 1 cycles. The timer restarts while CTRL.AGE_EN is 0 and at each
+tick, so the first tick comes AGE_PERIOD + 1 cycles after CTRL.AGE_EN is set,
+and a new AGE_PERIOD applies from the next tick. A tick starts a sweep, or is dropped and counted in
 CNT_OVERRUNS when a sweep is in progress. SWEEP also starts one.
 
 A sweep visits indices 0 to 255. For each index it reads the AGE words of all

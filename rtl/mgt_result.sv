@@ -1,0 +1,90 @@
+// Result output register and result buffer.
+module mgt_result (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Result at S6
+  input  logic        result_valid,
+  input  logic [11:0] result_tag,
+  input  logic [47:0] result_mask,
+  input  logic [3:0]  result_flags,
+
+  // Result port
+  output logic        res_valid,
+  input  logic        res_ready,
+  output logic [11:0] res_tag,
+  output logic [47:0] res_mask,
+  output logic [3:0]  res_flags,
+
+  output logic        result_transfer
+);
+
+  localparam int DEPTH = 16;
+
+  // OUTPUT REGISTER
+  logic        out_valid;
+  logic [63:0] out_word;
+  logic [63:0] new_word;
+  logic        out_load;
+
+  // RESULT BUFFER
+  // The credits bound the results in flight to 16, one of which sits in
+  // the output register, so the buffer never fills and a full flag is not
+  // kept.
+  logic [63:0] buffer [DEPTH];
+  logic [3:0]  write_pointer;
+  logic [3:0]  read_pointer;
+  logic        buffer_empty;
+  logic        buffer_pop;
+  logic        buffer_push;
+
+  assign new_word = {result_tag, result_mask, result_flags};
+  assign result_transfer = out_valid & res_ready & rst_n;
+  assign out_load = !out_valid | result_transfer;
+  assign buffer_empty = (write_pointer == read_pointer);
+  assign buffer_pop = out_load & !buffer_empty;
+  assign buffer_push = result_valid & !(out_load & buffer_empty);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_word <= '0;
+    end else if (buffer_pop) begin
+      out_valid <= 1'b1;
+      out_word <= buffer[read_pointer];
+    end else if (out_load && result_valid) begin
+      out_valid <= 1'b1;
+      out_word <= new_word;
+    end else if (out_load) begin
+      out_valid <= 1'b0;
+      out_word <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+    end else begin
+      write_pointer <= write_pointer + {3'd0, buffer_push};
+      read_pointer <= read_pointer + {3'd0, buffer_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (buffer_push && (write_pointer == 4'(i))) begin
+        buffer[i] <= new_word;
+      end
+    end
+  end
+
+  // RESULT PORT
+  // The fields are gated with the reset as well, so they read 0 in the
+  // cycle in which the reset has lowered res_valid but not yet the flops.
+  assign res_valid = out_valid & rst_n;
+  assign res_tag = out_word[63:52] & {12{rst_n}};
+  assign res_mask = out_word[51:4] & {48{rst_n}};
+  assign res_flags = out_word[3:0] & {4{rst_n}};
+
+endmodule
