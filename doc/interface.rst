@@ -399,11 +399,12 @@ first bucket complete in request order, and no later request overtakes them.
 A lookup that walks further can be overtaken by later requests, and the tag
 identifies its result.
 
-At most 16 lookups are in flight, from request transfer to result transfer.
-With ``res_ready`` low, ``req_ready`` falls once 16 lookups are in flight, and
-no result is lost. A lookup also holds one of ``WALK_CONTEXTS`` (16) walk
-contexts from its request transfer to the end of its walk, so at most that
-many lookups are between those two points.
+The block has ``WALK_CONTEXTS`` walk contexts (24), and ID gives the number. A
+lookup holds a context from its request transfer to the end of its walk, and a
+result credit, of which there are as many, from its request transfer to its
+result transfer. At most ``WALK_CONTEXTS`` lookups are therefore in flight.
+With ``res_ready`` low, ``req_ready`` falls once that many lookups are in
+flight, and no result is lost.
 
 A walk step of one lookup takes 6 cycles from one bucket's read to the next,
 and steps of different lookups overlap. Slots are given to maintenance first,
@@ -427,8 +428,8 @@ these end with ``apb_pslverr`` low unless a refusal below applies.
    * - 0x000
      - ID
      - RO
-     - 0x4D47_1001
-     - [31:16] 0x4D47, [15:8] walk contexts (16), [7:0] version 1
+     - 0x4D47_1801
+     - [31:16] 0x4D47, [15:8] walk contexts (24), [7:0] version 1
    * - 0x004
      - CTRL
      - RW

@@ -103,9 +103,13 @@ operation or empty, and it owns the macros that its stage reaches. Only the
 maintenance engine writes macros, so reads never race with writes of another
 slot.
 
-A lookup is admitted when it holds a result credit and a walk-context
-reservation. There are 16 credits, one for each result-buffer entry, and a
-credit returns when its result transfers. At E5 a lookup whose source was not
+A lookup takes a result credit and a walk-context reservation at its request
+transfer. A credit returns when the result transfers, and a reservation when
+the walk ends. A lookup holds its credit longer than its reservation, so the
+credits must be at least as many as the contexts, or some contexts could never
+be used. There are therefore ``WALK_CONTEXTS`` credits, and the result buffer
+holds as many entries. One of them always stays free, because the output
+register holds a result whenever the buffer does. At E5 a lookup whose source was not
 in its first bucket and whose bucket has a next pointer turns its reservation
 into a walk context. The others release it. A waiting context asks for a walk
 slot, and walk slots go ahead of new lookups, so each further bucket costs one
@@ -113,10 +117,11 @@ admission cycle. Walk slots of different contexts follow each other through the
 pipeline, and the source macros serve one bucket per cycle.
 
 At full rate a first-bucket lookup holds its credit for about 8 cycles and its
-reservation for about 6, so 16 of each leave room for walks and for
+reservation for about 6, so 24 of each leave room for walks and for
 ``res_ready`` falling.
 
-The walk-context file has ``WALK_CONTEXTS`` entries, 16 by default. An entry
+The walk-context file has ``WALK_CONTEXTS`` entries, 24 as set by the first
+synthesis (see Size). An entry
 holds the tag, ingress port, prune bit, source, member and mode masks, pointer
 and step count, about 265 flops. The file has one write port and two read ports
 (the slot request and the decision at S5), and each entry is clock-gated.
@@ -302,10 +307,35 @@ Scan
 ----
 
 Flops are swapped to SDFH scan flops after the floorplan and stitched by
-location after global placement. About 9,500 flops in 31 core chains give about
-310 flops a chain, well inside the limit of 500. Chain 0 carries the
+location after global placement. About 12,000 flops in 31 core chains give about
+390 flops a chain, well inside the limit of 500. Chain 0 carries the
 ``apb_clk`` flops (about 200). No chain ends on the first stage of a
 synchronizer.
+
+Size
+----
+
+``WALK_CONTEXTS`` is the parameter that moves the size most, and it was set at
+the first synthesis to come nearest the planned 50,000 cells. Each context adds
+263 flops and about 470 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WALK_CONTEXTS``
+     - Synthesized cells
+     - Flops
+   * - 16
+     - 39,643
+     - 9,853
+   * - 24
+     - 43,399
+     - 11,957
+
+Both counts come from the flow's synthesis at 960 MHz with 16 result credits.
+The largest accepted value, 24, comes nearest. Placement, scan, the clock
+tree and repair add buffers on top, so the placed design is expected near
+50,000 cells.
 
 Outline
 -------

@@ -1,6 +1,6 @@
 // Multicast group table for IGMP and MLD snooping.
 module mgt #(
-  parameter int WALK_CONTEXTS = 16
+  parameter int WALK_CONTEXTS = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -502,7 +502,9 @@ module mgt #(
     .count_cut    (count_cut)
   );
 
-  mgt_result u_result (
+  mgt_result #(
+    .CREDITS         (WALK_CONTEXTS)
+  ) u_result (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .result_valid    (result_valid),

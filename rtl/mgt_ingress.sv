@@ -45,7 +45,10 @@ module mgt_ingress #(
   output logic [127:0]            source_e1
 );
 
-  localparam int CREDITS = 16;
+  // A lookup holds its credit longer than its walk context, so the credits
+  // follow the context count and every context can be used.
+  localparam int CREDITS = WALK_CONTEXTS;
+  localparam int CREDIT_BITS = $clog2(CREDITS + 1);
 
   // INPUT AND SKID REGISTERS
   logic                    ready;
@@ -73,8 +76,8 @@ module mgt_ingress #(
   logic                    skid_valid_next;
 
   // CREDITS
-  logic [4:0]              credits_used;
-  logic [4:0]              credits_next;
+  logic [CREDIT_BITS-1:0]  credits_used;
+  logic [CREDIT_BITS-1:0]  credits_next;
 
   assign transfer = req_valid & ready & rst_n;
   assign req_ready = ready & rst_n;
@@ -132,7 +135,7 @@ module mgt_ingress #(
   // READY
   // A credit is taken at the transfer and returned when the result
   // leaves, so requests waiting here count as in flight.
-  assign credits_next = credits_used + {4'd0, transfer} - {4'd0, result_transfer};
+  assign credits_next = credits_used + CREDIT_BITS'(transfer) - CREDIT_BITS'(result_transfer);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -140,7 +143,7 @@ module mgt_ingress #(
       ready <= 1'b0;
     end else begin
       credits_used <= credits_next;
-      ready <= open & !skid_valid_next & (credits_next != 5'(CREDITS)) & reserve_ready;
+      ready <= open & !skid_valid_next & (credits_next != CREDIT_BITS'(CREDITS)) & reserve_ready;
     end
   end
 

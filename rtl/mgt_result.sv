@@ -1,5 +1,9 @@
 // Result output register and result buffer.
-module mgt_result (
+module mgt_result #(
+  parameter  int CREDITS       = 16,
+  localparam int DEPTH         = CREDITS,
+  localparam int POINTER_BITS  = $clog2(DEPTH)
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -19,8 +23,6 @@ module mgt_result (
   output logic        result_transfer
 );
 
-  localparam int DEPTH = 16;
-
   // OUTPUT REGISTER
   logic        out_valid;
   logic [63:0] out_word;
@@ -28,12 +30,12 @@ module mgt_result (
   logic        out_load;
 
   // RESULT BUFFER
-  // The credits bound the results in flight to 16, one of which sits in
-  // the output register, so the buffer never fills and a full flag is not
-  // kept.
-  logic [63:0] buffer [DEPTH];
-  logic [3:0]  write_pointer;
-  logic [3:0]  read_pointer;
+  // The credits bound the results in flight, and one of them sits in the
+  // output register whenever the buffer holds any. One entry therefore stays
+  // free, so equal pointers always mean empty and no full flag is kept.
+  logic [63:0]             buffer [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
   logic        buffer_empty;
   logic        buffer_pop;
   logic        buffer_push;
@@ -66,14 +68,18 @@ module mgt_result (
       write_pointer <= '0;
       read_pointer <= '0;
     end else begin
-      write_pointer <= write_pointer + {3'd0, buffer_push};
-      read_pointer <= read_pointer + {3'd0, buffer_pop};
+      if (buffer_push) begin
+        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (buffer_pop) begin
+        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (buffer_push && (write_pointer == 4'(i))) begin
+      if (buffer_push && (write_pointer == POINTER_BITS'(i))) begin
         buffer[i] <= new_word;
       end
     end

@@ -1,0 +1,27 @@
+SIGNOFF_CONFIG = signoff/mgt.toml
+SIGNOFF_CORES ?= 8
+PYTHON ?= python3
+
+include flow/flow.mk
+-include tb/bench.mk
+
+.PHONY: check function model-test vectors early signoff
+
+# CI
+check: model-test function flow-check early
+
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+vectors:
+	$(PYTHON) model/gen_vectors.py
+
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/function
+
+early: global-place
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+# SIGN-OFF
+signoff: place
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

@@ -1,0 +1,371 @@
+Physical design
+===============
+
+The block is one flat level in ASAP7 with 14 fakeram macros. It is a strip about
+4.5 times as long as it is tall, between the parser to the north and multicast
+replication to the south. The macros stand in one row along the south edge, the
+logic sits in channels between them and in a band above them, and requests enter
+from the north while results leave to the south at the east end. The flow is
+OpenROAD-flow-scripts with our hooks in ``flow/``, and ``flow/floorplan.py``
+derives the outline, the macro places and the pin regions from the synthesized
+netlist.
+
+Outline
+-------
+
+The outline follows from a starting utilization of 52%, counted as the cell area
+after synthesis with every flop already a scan flop, plus the macros, over the
+core area. The first synthesis at 16 walk contexts gives the figures below. The
+generator rounds the height to 2.16 um, where rows and M4 tracks meet, and the
+width to 0.432 um, where sites and M5 tracks meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Cell area after synthesis
+     - 5,677 um2
+   * - Scan growth (9,853 flops, DFFHQNx1 to SDFHx1)
+     - 718 um2
+   * - Macro area (LEF)
+     - 18,242 um2
+   * - Core area at 52%
+     - 47,388 um2
+   * - Core
+     - 457.056 x 103.680 um
+   * - Die (2.16 um margin)
+     - 461.376 x 108.000 um
+
+The outline is recomputed from each synthesis until the RTL is frozen. After that
+the generator is given the frozen width and height.
+
+Macro row
+---------
+
+Every macro is 84 um tall except the mode/head macros, which are 42 um tall and
+stand in pairs. An 84 um macro leaves no room for logic beside it in a core of
+104 um, so all 14 stand in one row flush with the south core edge. Their pins are
+all on one vertical edge on M4, so each macro turns that edge to the channel that
+it serves (R0 faces west, MY faces east), and the other edges meet back to back.
+
+.. code-block:: none
+
+   x (um)  2      26  43   62  79  96  115 131 148   182 198 215  234 251 268  287 304 337              442 459
+           +------+---+----+---+---+----+---+---+-----+---+---+----+---+---+----+---+---+----------------+---+
+   band    | APB  |     request registers, hash, admission, CPU bus, key and S4 buses along the strip      |   |
+           |      +---+----+---+---+----+---+---+-----+---+---+----+---+---+----+---+---+----------------+   |
+   row     | regs |key| ch |age|key| ch |age|mh1| sel |mh3|key| ch |age|key| ch |age|src| walk contexts  |src|
+           | maint| 0 | 0  | 0 | 1 | 1  | 1 |mh0| ect |mh2| 2 | 2  | 2 | 3 | 3  | 3 |adr| result, merge  |lst|
+           |      |MY |    |R0 |MY |    |R0 |MY |     |R0 |MY |    |R0 |MY |    |R0 |MY |                |R0 |
+           +------+---+----+---+---+----+---+---+-----+---+---+----+---+---+----+---+---+----------------+---+
+
+Each macro is found by its master and the pattern of its instance name
+(``u_way2.u_key.``, ``u_source.u_addr.`` and so on), so the placement script
+holds no list of instance names. Each lies on the manufacturing grid with its
+pins on track: the lower edge is a multiple of the M4 pitch (0.048 um), and the
+pin edge is placed so that the pins fall on M5 tracks. A mirrored macro whose
+width is not a multiple of 0.048 um therefore stands up to one pitch away from
+its neighbour.
+
+Channels
+--------
+
+The width that the macros leave (239 um) is shared out by weight. A channel holds
+the logic of the macros that face it, and the weights follow the flops and macro
+pins that each channel takes in the first synthesis. No channel is narrower than
+16 um, so that each of its rows keeps a tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Weight
+     - Width (um)
+     - Contents
+     - Flops
+   * - APB
+     - 1.0
+     - 24.0
+     - APB slave, registers and counters, maintenance engine
+     - 663
+   * - Way (each of four)
+     - 0.8
+     - 19.2
+     - Key copy, compare, member reduce, staging registers, aging slice
+     - 379 to 508
+   * - Select
+     - 1.4
+     - 33.5
+     - Ingress, hash, admission, way select
+     - 1,302
+   * - Walk
+     - 4.4
+     - 105.3
+     - Walk contexts, source compare, merge, result buffer
+     - 6,241
+
+The east end takes two thirds of the flops, most of them in the walk-context
+file, and it also faces 794 pins of the two source macros, so it gets the widest
+channel. Rows stop 2.16 um beside and 1.08 um above every macro. That keep-out
+leaves room for the M4 pin escapes and for the supply stacks at the macro edge.
+The band above the row is 19.7 um tall and carries the request registers under
+their pins and the buses that run along the strip.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Span
+     - Ports
+     - Count
+   * - North
+     - Select channel
+     - ``req_valid``, ``req_ready``, ``req_ipv6``, ``req_vlan``, ``req_group``
+     - 143
+   * - North
+     - Walk channel to the east edge
+     - ``req_source``, ``req_tag``, ``req_port``, ``req_prune``
+     - 147
+   * - South
+     - Walk channel
+     - ``res_valid``, ``res_ready``, ``res_tag``, ``res_mask``, ``res_flags``
+     - 66
+   * - West
+     - Whole edge
+     - Clocks, resets, APB, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 158
+
+The pin placer orders the pins inside each span. Pins on the north and south
+edges use M5 and those on the west edge use M4.
+
+Buses along the strip
+---------------------
+
+Over the macros, M1 to M4 are blocked and M5 and M7 run across the strip, so only
+M6 runs along it there. In the band, M2, M4 and M6 run along the strip. M8 and M9
+carry power only. We count the free tracks along the strip at a cut as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer and region
+     - Height (um)
+     - Pitch (um)
+     - Tracks
+     - Usable
+   * - M6 over the macros
+     - 84.0
+     - 0.064
+     - 1,312
+     - 1,090, less the pads of the macro supply stacks
+   * - M6 in the band
+     - 18.6
+     - 0.064
+     - 290
+     - 290
+   * - M4 in the band
+     - 18.6
+     - 0.048
+     - 387
+     - 387
+   * - M2 in the band
+     - 18.6
+     - 0.036
+     - 516
+     - 220, the rest taken by rails and cell pins
+   * - Total
+     -
+     -
+     -
+     - 1,987, or about 1,490 at 75% use
+
+The buses that cross each cut follow from the pipeline. The key bus (128 key bits,
+8 index bits and 4 controls) runs from the select channel to the ways. Each way
+returns its member mask and hit (49 wires), since its mode/head macro stands beside
+the select channel. The S4 word (115) runs from the select channel to the east end.
+The CPU bus (32 bits each way, address and controls, 76 wires), the maintenance
+slot (20) and the configuration (57) run from the APB channel to every staging
+register and to the east end, and a few counter events and credits (12) come back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Key
+     - Way results
+     - S4 word
+     - CPU, maintenance, configuration, events
+     - Total
+     - Share of 1,490
+   * - APB to way 0
+     - 0
+     - 0
+     - 0
+     - 165
+     - 165
+     - 11%
+   * - Way 0 to way 1
+     - 140
+     - 49
+     - 0
+     - 159
+     - 348
+     - 23%
+   * - Way 1 to select
+     - 140
+     - 98
+     - 0
+     - 159
+     - 397
+     - 27%
+   * - Select to way 2
+     - 140
+     - 98
+     - 115
+     - 165
+     - 518
+     - 35%
+   * - Way 2 to way 3
+     - 140
+     - 49
+     - 115
+     - 165
+     - 469
+     - 31%
+   * - Way 3 to the east end
+     - 0
+     - 0
+     - 115
+     - 165
+     - 280
+     - 19%
+
+The busiest cut, east of the select channel, uses about a third of the tracks.
+Global routing with no overflow is the check of this table.
+
+Power grid
+----------
+
+The grid has followpin rails on M1 and M2 and a mesh on M8 and M9. Signals keep M1
+to M7, so the mesh reaches the rails through single-cut via stacks under the M9
+straps, and reaches each macro's horizontal M4 supply straps the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Direction
+   * - M1, M2 rails
+     - 0.018
+     - 0.54
+     - horizontal
+   * - M8 straps
+     - 0.32
+     - 3.24
+     - horizontal
+   * - M9 straps
+     - 1.6
+     - 10.8
+     - vertical
+
+M8 runs along the rails. A wide M8 strap would cover the rails of the other net
+and leave them without a stack, so each M8 strap is only 0.32 um wide and is
+centred on a rail of its own net, which leaves the neighbouring rails 0.27 um away
+free for their stacks. The pdngen tool tries to repair such narrow straps as
+channels and fails, so ``flow/pdn.tcl`` draws the M8 straps itself and lets
+pdngen add only their vias to M9. Vias between M8 and M9 have a cut pitch of
+0.114 um, since the default arrays break the via spacing rule.
+
+The pitch is derived from the current. The block draws 110 to 130 mW at the
+typical corner, including about 66 mW of macros. The grid is frozen before the
+1.0 GHz revision, so we size it for 130 mW plus 4%, or 135 mW and 193 mA per rail
+at 0.7 V. That is 4.1 uA/um2 over the core (2.9 W/mm2), and 3.3 uA/um2 in the
+channels once the macro current is taken out. The limit is 3% of the supply, or
+21 mV, on each rail. Resistances are the platform's (rails 70.4 and 46.2 ohm/um on
+M1 and M2, vias 17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5, 8.2 ohm for V6 and
+V7 and 6.3 ohm for V8), and 0.4 ohm a square on M8 and M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Estimate
+     - Drop (mV)
+   * - Rails between stacks 10.8 um apart, 1.76 uA/um on 27.9 ohm/um
+     - i r p\ :sup:`2` / 8
+     - 0.7
+   * - Stack from M2 to M9 (80.7 ohm) carrying 19 uA
+     - I R
+     - 1.5
+   * - Mesh, 2.7 ohm a square on M9 and 4.1 on M8, fed by 16 um bump contacts every 50 um
+     - I R\ :sub:`sq` ln(a / d) / 2 pi, I = 10.2 mA
+     - 6.1
+   * - Stacks from M4 to M9 on a 256x64 macro (46.3 ohm, 54 stacks under one strap)
+     - I R
+     - 3.8
+   * - Worst path, macro supply
+     -
+     - 9.9
+
+The worst path stays under half of the 21 mV budget. The margin covers the drop
+inside the macros, which their abstract does not show, and the feed model, which
+depends on the bump contacts that the integration notes describe. The sign-off
+drop check, with the chip's bumps as feed points, is the measurement.
+
+Clock tree
+----------
+
+The core clock enters on the west edge. The tree is built after placement with
+clock wires estimated on M5 and a large buffer at the root, so that the trunk to
+the middle of the strip is short in delay. Each SRAM clock pin gets its own tap,
+balanced to about 65 ps at SS (at least 35 ps at FF) ahead of the register leaves,
+which covers the macros' 50 ps of hold and gives the read paths that time. The
+flow takes the SRAM clock pins off the net before clock tree synthesis and puts
+them back on their own taps afterwards, because the tree builder would otherwise
+balance them with the registers. The APB clock has 80 flops and a tree of its own.
+
+After the tree the SDC is read again with ``clock_tree_built`` set, so that port
+delays count from the mean clock arrival at the registers, and timing is repaired
+only then.
+
+Scan
+----
+
+Every flop except the six reset synchronizer flops becomes an SDFH scan flop right
+after the floorplan, by a new instance in place of the old one, because SDFH has
+two more pins than DFFHQN. The scan enable goes to every SE pin. After global
+placement the flops are stitched by location into 32 chains.
+
+- Chain 0 takes the 80 ``apb_clk`` flops.
+- The 9,767 ``clk`` flops are sorted along the strip and cut into 31 slabs of 315
+  or 316 flops, one a chain, against a limit of 500.
+- Inside a slab the chain walks strips 4.32 um wide, alternately up and down.
+- A chain never ends on the first stage of a synchronizer. If it would, the last
+  flop that is not one is moved to the end.
+- ``scan_in[i]`` drives the first flop, and ``scan_out[i]``, which the RTL drives
+  low, is moved from its tie cell to the last flop.
+
+SDFH has only an inverting output, so a chain of odd length inverts the shifted
+data. The stitch writes a chain report with each chain's length and whether it
+inverts, and a table of every chain in order for the shift simulation.
+
+Checks
+------
+
+The flow target ``flow-check`` runs through global placement and then two checks.
+``scripts/check_placed.tcl`` reads the placed database with the committed
+constraints and fails on a constraint that matches nothing, an unconstrained
+endpoint, a macro that is not fixed, outside the core, off the grid or
+overlapping, and a supply pin that is not connected, or a grid that fails
+``check_power_grid`` once the cells are legalized. ``scripts/check_floorplan.py``
+holds the design and the flow settings to this note: the starting utilization
+within one point of 52%, rows and cells outside the macro keep-outs, each macro at
+its planned place and orientation with at least 16 um of channel at its pin edge,
+each pin on its edge and span, signals on M1 to M7, and 32 chains of at most 500
+flops, chain 0 on ``apb_clk``, each ending on a flop that drives its scan output.
