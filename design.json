@@ -22,25 +22,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0417, "target_ns": 1.0417},
-    {"port": "apb_clk", "period_ns": 8.0, "target_ns": 8.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0417,
+      "target_ns": 1.0417
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mgt_tb",
-    "files": ["tb/mgt_tb_pkg.sv", "tb/mgt_tb.sv"],
+    "files": [
+      "tb/mgt_tb_pkg.sv",
+      "tb/mgt_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/*.memh"],
+    "data": [
+      "tests/cases/*.memh"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=lookups",
+      "+test=backpressure",
+      "+test=maintenance",
+      "+test=aging",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=crossing_resets",
+      "+test=vectors"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/mgt_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_lookups_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -383,7 +383,10 @@ Performance and ordering
 A lookup that reads only its first bucket (a group miss, a group with no chain,
 or a source found in the head bucket) has a latency of 7 ``clk`` cycles from
 its request transfer to its result transfer when ``res_ready`` is high and
-nothing contends. The specification's limit is 9 cycles.
+nothing contends. The specification's limit is 9 cycles. A maintenance slot or
+a walk step that takes the admission cycle while the lookup waits for it adds
+one cycle each, so a lookup taken up to 2 cycles before a maintenance slot has
+a latency of 8.
 
 With ``res_ready`` held high and only such lookups, ``req_ready`` is high in
 every cycle except those taken by maintenance. Maintenance takes at most one

@@ -15,7 +15,7 @@ Outline
 
 The outline follows from a starting utilization of 52%, counted as the cell area
 after synthesis with every flop already a scan flop, plus the macros, over the
-core area. The first synthesis at 16 walk contexts gives the figures below. The
+core area. The synthesis at 24 walk contexts gives the figures below. The
 generator rounds the height to 2.16 um, where rows and M4 tracks meet, and the
 width to 0.432 um, where sites and M5 tracks meet.
 
@@ -25,17 +25,17 @@ width to 0.432 um, where sites and M5 tracks meet.
    * - Quantity
      - Value
    * - Cell area after synthesis
-     - 5,677 um2
-   * - Scan growth (9,853 flops, DFFHQNx1 to SDFHx1)
-     - 718 um2
+     - 6,837 um2
+   * - Scan growth (12,470 flops, DFFHQNx1 to SDFHx1)
+     - 910 um2
    * - Macro area (LEF)
      - 18,242 um2
    * - Core area at 52%
-     - 47,388 um2
+     - 49,981 um2
    * - Core
-     - 457.056 x 103.680 um
+     - 472.608 x 105.840 um
    * - Die (2.16 um margin)
-     - 461.376 x 108.000 um
+     - 476.928 x 110.160 um
 
 The outline is recomputed from each synthesis until the RTL is frozen. After that
 the generator is given the frozen width and height.
@@ -51,7 +51,7 @@ it serves (R0 faces west, MY faces east), and the other edges meet back to back.
 
 .. code-block:: none
 
-   x (um)  2      26  43   62  79  96  115 131 148   182 198 215  234 251 268  287 304 337              442 459
+   x (um)  2   20  37   57  74  91  111 128 145   180 197 214  234 251 268  288 305 338              458 475
            +------+---+----+---+---+----+---+---+-----+---+---+----+---+---+----+---+---+----------------+---+
    band    | APB  |     request registers, hash, admission, CPU bus, key and S4 buses along the strip      |   |
            |      +---+----+---+---+----+---+---+-----+---+---+----+---+---+----+---+---+----------------+   |
@@ -71,7 +71,7 @@ its neighbour.
 Channels
 --------
 
-The width that the macros leave (239 um) is shared out by weight. A channel holds
+The width that the macros leave (255 um) is shared out by weight. A channel holds
 the logic of the macros that face it, and the weights follow the flops and macro
 pins that each channel takes in the first synthesis. No channel is narrower than
 16 um, so that each of its rows keeps a tap.
@@ -85,31 +85,34 @@ pins that each channel takes in the first synthesis. No channel is narrower than
      - Contents
      - Flops
    * - APB
-     - 1.0
-     - 24.0
-     - APB slave, registers and counters, maintenance engine
-     - 663
+     - 0.7
+     - 17.9
+     - APB half of the crossing, and room for the west pins
+     - 80
    * - Way (each of four)
      - 0.8
-     - 19.2
+     - 20.4
      - Key copy, compare, member reduce, staging registers, aging slice
      - 379 to 508
    * - Select
      - 1.4
-     - 33.5
+     - 35.7
      - Ingress, hash, admission, way select
-     - 1,302
+     - 1,307
    * - Walk
-     - 4.4
-     - 105.3
+     - 4.7
+     - 119.8
      - Walk contexts, source compare, merge, result buffer
-     - 6,241
+     - 8,854
 
-The east end takes two thirds of the flops, most of them in the walk-context
+The east end takes 71% of the flops, most of them in the walk-context
 file, and it also faces 794 pins of the two source macros, so it gets the widest
-channel. Rows stop 2.16 um beside and 1.08 um above every macro. That keep-out
+channel. In the first placement the registers, counters and maintenance engine
+settled in the band over the select channel, near the configuration they feed,
+and the APB channel held only the 80 flops of the APB half. That channel is
+therefore kept at the minimum width, and its share went to the walk channel. Rows stop 2.16 um beside and 1.08 um above every macro. That keep-out
 leaves room for the M4 pin escapes and for the supply stacks at the macro edge.
-The band above the row is 19.7 um tall and carries the request registers under
+The band above the row is 21.8 um tall and carries the request registers under
 their pins and the buses that run along the strip.
 
 Pins
@@ -163,25 +166,25 @@ carry power only. We count the free tracks along the strip at a cut as follows.
      - 1,312
      - 1,090, less the pads of the macro supply stacks
    * - M6 in the band
-     - 18.6
+     - 20.8
      - 0.064
-     - 290
-     - 290
+     - 324
+     - 324
    * - M4 in the band
-     - 18.6
+     - 20.8
      - 0.048
-     - 387
-     - 387
+     - 432
+     - 432
    * - M2 in the band
-     - 18.6
+     - 20.8
      - 0.036
-     - 516
-     - 220, the rest taken by rails and cell pins
+     - 577
+     - 250, the rest taken by rails and cell pins
    * - Total
      -
      -
      -
-     - 1,987, or about 1,490 at 75% use
+     - 2,096, or about 1,570 at 75% use
 
 The buses that cross each cut follow from the pipeline. The key bus (128 key bits,
 8 index bits and 4 controls) runs from the select channel to the ways. Each way
@@ -200,7 +203,7 @@ register and to the east end, and a few counter events and credits (12) come bac
      - S4 word
      - CPU, maintenance, configuration, events
      - Total
-     - Share of 1,490
+     - Share of 1,570
    * - APB to way 0
      - 0
      - 0
@@ -214,35 +217,35 @@ register and to the east end, and a few counter events and credits (12) come bac
      - 0
      - 159
      - 348
-     - 23%
+     - 22%
    * - Way 1 to select
      - 140
      - 98
      - 0
      - 159
      - 397
-     - 27%
+     - 25%
    * - Select to way 2
      - 140
      - 98
      - 115
      - 165
      - 518
-     - 35%
+     - 33%
    * - Way 2 to way 3
      - 140
      - 49
      - 115
      - 165
      - 469
-     - 31%
+     - 30%
    * - Way 3 to the east end
      - 0
      - 0
      - 115
      - 165
      - 280
-     - 19%
+     - 18%
 
 The busiest cut, east of the select channel, uses about a third of the tracks.
 Global routing with no overflow is the check of this table.
@@ -285,7 +288,7 @@ pdngen add only their vias to M9. Vias between M8 and M9 have a cut pitch of
 The pitch is derived from the current. The block draws 110 to 130 mW at the
 typical corner, including about 66 mW of macros. The grid is frozen before the
 1.0 GHz revision, so we size it for 130 mW plus 4%, or 135 mW and 193 mA per rail
-at 0.7 V. That is 4.1 uA/um2 over the core (2.9 W/mm2), and 3.3 uA/um2 in the
+at 0.7 V. That is 3.9 uA/um2 over the core (2.7 W/mm2), and 3.0 uA/um2 in the
 channels once the macro current is taken out. The limit is 3% of the supply, or
 21 mV, on each rail. Resistances are the platform's (rails 70.4 and 46.2 ohm/um on
 M1 and M2, vias 17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5, 8.2 ohm for V6 and
@@ -297,21 +300,21 @@ V7 and 6.3 ohm for V8), and 0.4 ohm a square on M8 and M9.
    * - Part of the path
      - Estimate
      - Drop (mV)
-   * - Rails between stacks 10.8 um apart, 1.76 uA/um on 27.9 ohm/um
+   * - Rails between stacks 10.8 um apart, 1.61 uA/um on 27.9 ohm/um
      - i r p\ :sup:`2` / 8
      - 0.7
-   * - Stack from M2 to M9 (80.7 ohm) carrying 19 uA
+   * - Stack from M2 to M9 (80.7 ohm) carrying 17 uA
      - I R
-     - 1.5
+     - 1.4
    * - Mesh, 2.7 ohm a square on M9 and 4.1 on M8, fed by 16 um bump contacts every 50 um
-     - I R\ :sub:`sq` ln(a / d) / 2 pi, I = 10.2 mA
-     - 6.1
+     - I R\ :sub:`sq` ln(a / d) / 2 pi, I = 9.7 mA
+     - 5.8
    * - Stacks from M4 to M9 on a 256x64 macro (46.3 ohm, 54 stacks under one strap)
      - I R
      - 3.8
    * - Worst path, macro supply
      -
-     - 9.9
+     - 9.6
 
 The worst path stays under half of the 21 mV budget. The margin covers the drop
 inside the macros, which their abstract does not show, and the feed model, which
@@ -321,14 +324,24 @@ drop check, with the chip's bumps as feed points, is the measurement.
 Clock tree
 ----------
 
-The core clock enters on the west edge. The tree is built after placement with
-clock wires estimated on M5 and a large buffer at the root, so that the trunk to
-the middle of the strip is short in delay. Each SRAM clock pin gets its own tap,
-balanced to about 65 ps at SS (at least 35 ps at FF) ahead of the register leaves,
-which covers the macros' 50 ps of hold and gives the read paths that time. The
-flow takes the SRAM clock pins off the net before clock tree synthesis and puts
-them back on their own taps afterwards, because the tree builder would otherwise
-balance them with the registers. The APB clock has 80 flops and a tree of its own.
+The core clock enters on the west edge. The tree is built after placement from
+BUFx12 buffers, with clock wires estimated on M5 instead of the platform's
+51 ohm/um. The tree builder makes one tree for the 24 clock gates of the walk
+contexts and one for the registers, and each gate drives its own subtree of one
+walk context. The APB clock has 80 flops and a tree of its own.
+
+Each SRAM clock pin gets a tap of its own about 65 ps at SS ahead of the mean
+register arrival, which covers the macros' 50 ps of hold at FF and gives the read
+paths that time. The flow takes the SRAM clock pins off the clock net before the
+tree is built, so that the tree builder does not balance them with the registers.
+After the tree, ``flow/post_cts.tcl`` hangs each pin on a BUFx4 fed from the tree
+net whose arrival at the slow corner, plus an estimate of the tap buffer and the
+wire, is nearest the target. The tree has only a few levels and each tap loads its
+net, so a tap that lands outside 40 to 120 ps ahead is chosen again with the
+measured error. The accepted window keeps hold at FF covered at its low end, and
+at its high end costs the paths into the macros less than the 400 ps of setup
+slack that they keep. The taps and their lead are written to
+``4_sram_clock_taps.rpt``.
 
 After the tree the SDC is read again with ``clock_tree_built`` set, so that port
 delays count from the mean clock arrival at the registers, and timing is repaired
@@ -343,8 +356,8 @@ two more pins than DFFHQN. The scan enable goes to every SE pin. After global
 placement the flops are stitched by location into 32 chains.
 
 - Chain 0 takes the 80 ``apb_clk`` flops.
-- The 9,767 ``clk`` flops are sorted along the strip and cut into 31 slabs of 315
-  or 316 flops, one a chain, against a limit of 500.
+- The 12,390 ``clk`` flops are sorted along the strip and cut into 31 slabs of 399
+  or 400 flops, one a chain, against a limit of 500.
 - Inside a slab the chain walks strips 4.32 um wide, alternately up and down.
 - A chain never ends on the first stage of a synchronizer. If it would, the last
   flop that is not one is moved to the end.
