@@ -53,9 +53,9 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/*.memh"
+      "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 9,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -67,7 +67,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=crossing_resets",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
@@ -81,8 +82,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

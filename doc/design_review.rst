@@ -21,7 +21,7 @@ cases marked S. The plan and the interface specification carry every fix below.
      - Serious
      - DRAIN marks the contexts and reservations in use when it is issued and
        finishes when each has ended, which WALK_LIMIT bounds.
-     - Bench run ``test=drain``
+     - Bench run ``test=maintenance``
    * - R2
      - ``rst_n`` falls just after an edge with ``req_valid`` high. The reset
        reaches the synchronizer output at once but ``req_ready`` is a flop, so
@@ -29,7 +29,7 @@ cases marked S. The plan and the interface specification carry every fix below.
      - Serious
      - ``req_ready`` and ``res_valid`` are ANDed with the synchronized core
        reset.
-     - Bench run ``test=core_reset``
+     - Bench run ``test=core_reset``, six offsets within a cycle
    * - R3
      - A core reset during a CPU read leaves the core half of the crossing
        silent, so ``apb_pready`` never rises. A core reset right after a write
@@ -37,7 +37,7 @@ cases marked S. The plan and the interface specification carry every fix below.
      - Serious
      - Both halves of the crossing are reset only by the APB reset. The core
        half answers with an error while the core is in reset or clearing.
-     - Bench run ``test=core_reset``
+     - Bench run ``test=crossing_resets``, every ``clk`` cycle of a transfer
    * - R4
      - A 2 ns APB reset just after an access phase releases the core half before
        the APB half has reset, so the core half performs the abandoned write and
@@ -45,7 +45,7 @@ cases marked S. The plan and the interface specification carry every fix below.
      - Serious
      - The core half is reset from the APB domain's synchronized reset, after
        the APB half. Minimum lengths of both resets are specified.
-     - Bench run ``test=apb_reset``
+     - Bench runs ``test=apb_reset`` and ``test=crossing_resets``
    * - R5
      - The buses along the strip need about 1,380 of about 1,550 free tracks at
        the cut beside the select channel, with M6 over the macros the only
@@ -73,13 +73,13 @@ cases marked S. The plan and the interface specification carry every fix below.
        and a sweep expires a port in between, so the write revives it.
      - Minor
      - ENTRY_WRITE has a write enable for each of its three words.
-     - Bench run ``test=aging``
+     - Bench run ``test=maintenance``
    * - R9
      - An IPv4 request with stale upper source bits never matches and walks the
        whole chain.
      - Minor
      - IPv4 group and source are zero-extended in S1.
-     - Bench run ``test=walks``
+     - Every bench run, half of whose IPv4 requests carry random upper bits
    * - R10
      - An SRAM clock taken 50 ps early by buffer delay is only about 27 ps early
        at FF, short of the macros' 50 ps hold.
@@ -101,7 +101,8 @@ cases marked S. The plan and the interface specification carry every fix below.
        cycle fell inside the APB reset release must be served.
      - Minor
      - Each is stated in the interface specification.
-     - Bench runs ``test=table``, ``test=walks``, ``test=apb_reset``
+     - Bench runs ``test=core_reset``, ``test=registers``, ``test=lookups``
+       and ``test=apb_reset``
    * - S1
      - A reset asserted asynchronously into synchronous-reset flops reaches some
        of them at one edge and others at the next. The core half can lose its
@@ -111,7 +112,8 @@ cases marked S. The plan and the interface specification carry every fix below.
      - Both reset pins are synchronized on assertion as well as release, and
        ``req_ready`` and ``res_valid`` are gated by the synchronizer's output
        flop.
-     - Bench runs ``test=core_reset`` and ``test=apb_reset``
+     - Bench runs ``test=core_reset``, ``test=apb_reset`` and
+       ``test=crossing_resets``
    * - S2
      - An APB reset during a CPU ENTRY_WRITE leaves the command in the engine.
        Software restages another entry, and the engine writes a mix of the two.

@@ -402,12 +402,12 @@ first bucket complete in request order, and no later request overtakes them.
 A lookup that walks further can be overtaken by later requests, and the tag
 identifies its result.
 
-The block has ``WALK_CONTEXTS`` walk contexts (24), and ID gives the number. A
-lookup holds a context from its request transfer to the end of its walk, and a
-result credit, of which there are as many, from its request transfer to its
-result transfer. At most ``WALK_CONTEXTS`` lookups are therefore in flight.
-With ``res_ready`` low, ``req_ready`` falls once that many lookups are in
-flight, and no result is lost.
+A lookup holds one of 16 result credits from its request transfer to its
+result transfer, so at most 16 lookups are in flight. With ``res_ready`` low,
+``req_ready`` falls once 16 lookups are in flight, and no result is lost. A
+lookup also holds one of ``WALK_CONTEXTS`` walk contexts (8, given in ID) from
+its request transfer until its result is formed. When every context is held,
+``req_ready`` is low until one is released.
 
 A walk step of one lookup takes 6 cycles from one bucket's read to the next,
 and steps of different lookups overlap. Slots are given to maintenance first,
@@ -431,8 +431,8 @@ these end with ``apb_pslverr`` low unless a refusal below applies.
    * - 0x000
      - ID
      - RO
-     - 0x4D47_1801
-     - [31:16] 0x4D47, [15:8] walk contexts (24), [7:0] version 1
+     - 0x4D47_0801
+     - [31:16] 0x4D47, [15:8] walk contexts (8), [7:0] version 1
    * - 0x004
      - CTRL
      - RW
@@ -617,7 +617,9 @@ old bucket or the new one whole. Software links a bucket only after writing it.
 A bucket that has been unlinked may be rewritten only after a DRAIN that was
 started after the unlink has finished. DRAIN finishes within
 (WALK_LIMIT + 1) x 24 + 600 cycles of the CMD write reaching the core,
-whatever traffic follows.
+whatever traffic follows. The bound counts 24 cycles for each bucket, which
+covers a walk step of 6 cycles and the wait for a slot behind the other
+contexts.
 
 Aging
 ~~~~~

@@ -356,9 +356,13 @@ two more pins than DFFHQN. The scan enable goes to every SE pin. After global
 placement the flops are stitched by location into 32 chains.
 
 - Chain 0 takes the 80 ``apb_clk`` flops.
-- The 12,390 ``clk`` flops are sorted along the strip and cut into 31 slabs of 399
-  or 400 flops, one a chain, against a limit of 500.
-- Inside a slab the chain walks strips 4.32 um wide, alternately up and down.
+- The 12,390 ``clk`` flops are sorted along the strip and cut into 31 slabs of
+  399 or 400 flops, one a chain, against a limit of 500, so that every chain
+  stays local.
+- Inside a slab the flops behind each clock gate, and the free ones, form runs
+  that follow each other by their mean position, and each run is walked in
+  strips 4.32 um wide, alternately up and down. A chain then changes clock branch
+  only a few times, and its shift paths see little skew.
 - A chain never ends on the first stage of a synchronizer. If it would, the last
   flop that is not one is moved to the end.
 - ``scan_in[i]`` drives the first flop, and ``scan_out[i]``, which the RTL drives
@@ -373,12 +377,21 @@ Checks
 
 The flow target ``flow-check`` runs through global placement and then two checks.
 ``scripts/check_placed.tcl`` reads the placed database with the committed
-constraints and fails on a constraint that matches nothing, an unconstrained
-endpoint, a macro that is not fixed, outside the core, off the grid or
-overlapping, and a supply pin that is not connected, or a grid that fails
-``check_power_grid`` once the cells are legalized. ``scripts/check_floorplan.py``
-holds the design and the flow settings to this note: the starting utilization
-within one point of 52%, rows and cells outside the macro keep-outs, each macro at
-its planned place and orientation with at least 16 um of channel at its pin edge,
-each pin on its edge and span, signals on M1 to M7, and 32 chains of at most 500
-flops, chain 0 on ``apb_clk``, each ending on a flop that drives its scan output.
+constraints. It fails on a name or pattern in the SDC that matches nothing, on a
+port without a delay unless case analysis holds it, on an unconstrained endpoint
+that no set_max_delay bounds, on a macro that is not fixed, lies outside the core,
+is off the grid or overlaps another, on a supply pin that is not connected, and on
+a grid that fails ``check_power_grid`` once the cells are legalized.
+``scripts/check_floorplan.py`` holds the design and the flow settings to this
+note: the starting utilization within one point of 52%, rows and legalized cells
+outside the macro keep-outs, each macro at its planned place and orientation with
+at least 16 um of channel at its pin edge, each pin on its edge and span, signals
+on M1 to M7, and 32 chains of at most 500 flops, chain 0 on ``apb_clk``, each
+ending on a flop that drives its scan output and never on a synchronizer's first
+stage.
+
+Both checks were seen to fail on a bad input. A copy of the SDC with
+``req_ipv6`` misspelt failed ``check_placed.tcl`` on the unmatched name and the
+undelayed port, and a copy of the flow settings with M8 as the top routing layer
+and a wider halo failed ``check_floorplan.py`` on the layer, the keep-out rows and
+the cells inside the wider keep-out.

@@ -105,11 +105,10 @@ slot.
 
 A lookup takes a result credit and a walk-context reservation at its request
 transfer. A credit returns when the result transfers, and a reservation when
-the walk ends. A lookup holds its credit longer than its reservation, so the
-credits must be at least as many as the contexts, or some contexts could never
-be used. There are therefore ``WALK_CONTEXTS`` credits, and the result buffer
-holds as many entries. One of them always stays free, because the output
-register holds a result whenever the buffer does. At E5 a lookup whose source was not
+the result is formed at the end of the walk. There are 16 credits, and the
+result buffer holds 16 entries. One of them always stays free, because the
+output register holds a result whenever the buffer does, so equal pointers
+always mean an empty buffer. At E5 a lookup whose source was not
 in its first bucket and whose bucket has a next pointer turns its reservation
 into a walk context. The others release it. A waiting context asks for a walk
 slot, and walk slots go ahead of new lookups, so each further bucket costs one
@@ -117,10 +116,9 @@ admission cycle. Walk slots of different contexts follow each other through the
 pipeline, and the source macros serve one bucket per cycle.
 
 At full rate a first-bucket lookup holds its credit for about 8 cycles and its
-reservation for about 6, so 24 of each leave room for walks and for
-``res_ready`` falling.
+reservation for 6, so 16 credits leave room for ``res_ready`` falling.
 
-The walk-context file has ``WALK_CONTEXTS`` entries, 24 as set by the first
+The walk-context file has ``WALK_CONTEXTS`` entries, 8 as set after the first
 synthesis (see Size). An entry
 holds the tag, ingress port, prune bit, source, member and mode masks, pointer
 and step count, about 265 flops. The file has one write port and two read ports
@@ -307,16 +305,15 @@ Scan
 ----
 
 Flops are swapped to SDFH scan flops after the floorplan and stitched by
-location after global placement. About 12,000 flops in 31 core chains give about
-390 flops a chain, well inside the limit of 500. Chain 0 carries the
+location after global placement. About 8,000 flops in 31 core chains give about
+260 flops a chain, well inside the limit of 500. Chain 0 carries the
 ``apb_clk`` flops (about 200). No chain ends on the first stage of a
 synchronizer.
 
 Size
 ----
 
-``WALK_CONTEXTS`` is the parameter that moves the size most, and it was set at
-the first synthesis to come nearest the planned 50,000 cells. Each context adds
+``WALK_CONTEXTS`` is the parameter that moves the size most. Each context adds
 263 flops and about 470 cells.
 
 .. list-table::
@@ -333,9 +330,16 @@ the first synthesis to come nearest the planned 50,000 cells. Each context adds
      - 11,957
 
 Both counts come from the flow's synthesis at 960 MHz with 16 result credits.
-The largest accepted value, 24, comes nearest. Placement, scan, the clock
-tree and repair add buffers on top, so the placed design is expected near
-50,000 cells.
+Even 24 contexts stay below the planned 50,000 cells, but the pipeline cannot
+use more than 8 of them at once. A context is held from the request transfer
+until the result is formed. At most two requests wait in the input and skid
+registers, and the slots admitted in the last six cycles hold the rest. Walk
+steps go ahead of new lookups, so walks can never hold more slots than the
+six-cycle loop has. Simulation of long, looping and back-to-back chains with
+``res_ready`` high and low never held more than 8. Entries beyond 8 would be
+logic that no input can reach, so ``WALK_CONTEXTS`` is 8, the smallest value
+accepted, and the block is smaller than planned. The figures are in the run
+records.
 
 Outline
 -------

@@ -1,6 +1,6 @@
 // Multicast group table for IGMP and MLD snooping.
 module mgt #(
-  parameter int WALK_CONTEXTS = 24
+  parameter int WALK_CONTEXTS = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -47,6 +47,7 @@ module mgt #(
 );
 
   localparam int CONTEXT_BITS = $clog2(WALK_CONTEXTS);
+  localparam int CREDITS = 16;                 // result buffer entries
 
   assign scan_out = '0;
 
@@ -197,7 +198,8 @@ module mgt #(
 
   // S0 AND S1
   mgt_ingress #(
-    .WALK_CONTEXTS (WALK_CONTEXTS)
+    .WALK_CONTEXTS (WALK_CONTEXTS),
+    .CREDITS       (CREDITS)
   ) u_ingress (
     .clk             (clk),
     .rst_n           (core_rst_n),
@@ -503,7 +505,7 @@ module mgt #(
   );
 
   mgt_result #(
-    .CREDITS         (WALK_CONTEXTS)
+    .CREDITS         (CREDITS)
   ) u_result (
     .clk             (clk),
     .rst_n           (core_rst_n),

@@ -1,6 +1,7 @@
 // Request input registers, result credits and slot admission.
 module mgt_ingress #(
   parameter  int WALK_CONTEXTS = 16,
+  parameter  int CREDITS       = 16,
   localparam int CONTEXT_BITS  = $clog2(WALK_CONTEXTS)
 ) (
   input  logic                    clk,
@@ -45,9 +46,6 @@ module mgt_ingress #(
   output logic [127:0]            source_e1
 );
 
-  // A lookup holds its credit longer than its walk context, so the credits
-  // follow the context count and every context can be used.
-  localparam int CREDITS = WALK_CONTEXTS;
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
 
   // INPUT AND SKID REGISTERS

@@ -37,17 +37,33 @@ value stays below 50,000 at synthesis, so we set 24.
 Finding
 -------
 
-A lookup takes its credit and its context at the request transfer. It gives
-the context back when its walk ends, and the credit only when its result
-transfers. With 16 credits, no more than 16 contexts could ever be in use, and
-entries 17 to 24 would have been dead logic. The credits and the result buffer
-now follow ``WALK_CONTEXTS``. A scratch simulation of the first attempt, which
-gave the buffer one entry fewer than the credits, lost 23 results under
-backpressure, because a full buffer then looks empty. The buffer keeps as many
-entries as credits, so one is always free.
+Each context adds 263 flops and about 470 cells, and even the largest accepted
+value stays below 50,000 at synthesis. We first set 24 and tied the result
+credits to the context count, since a lookup holds its credit longer than its
+context.
+
+The mutant runs of the bench then left two survivors in the context file's
+free and issue selects, and the bench showed why: no input can make the
+pipeline hold more than 8 contexts at once. A context is held from the
+request transfer until the result is formed. At most two requests wait in the
+input and skid registers, and the slots of the last six cycles hold the rest,
+since walk steps go ahead of new lookups and a walk step takes six cycles. A
+scratch simulation that counted the contexts in use over long, looping and
+back-to-back chains with ``res_ready`` high and low saw at most 8 at 24
+contexts.
+
+Entries beyond 8 are unreachable logic, so ``WALK_CONTEXTS`` is 8, the
+smallest accepted value, and the credits are 16 again, independent of it. The
+block is smaller than the planned 50,000 cells. A scratch simulation at 8
+contexts of 58,000 lookups gave no error and the same throughput as at 24
+(255.07 lookups per 256 cycles with the sweep running).
+
+A first attempt at scaling the buffer gave it one entry fewer than the
+credits. It lost 23 results under backpressure, because a full buffer then
+looks empty, so the buffer keeps one entry for each credit.
 
 Open
 ----
 
-The synthesized count is taken again at 24 contexts with the scaled buffer by
-the flow's next run and entered in the run table.
+The synthesized count at 8 contexts is taken by the flow's next run and
+entered in the run table.

@@ -2,7 +2,7 @@ include = "signoff/mgt.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/mgt/base/1_synth.v"
+synth = "build/flow/results/asap7/mgt/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/mgt/base/6_final.odb"
 gds = "build/flow/results/asap7/mgt/base/6_final.gds"
 
@@ -38,6 +38,39 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # POWER
 [power]
 workload = "test=workload"
+
+# PORTS BEYOND THE LOCKED BUDGETS
+# Scan ports are timed in functional mode only because their chain ends are real
+# paths there; the budget is that of the request and result ports.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# Scan shift runs both clocks at 10 ns from the tester, and every port has 40% of
+# the period outside.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
 
 # CROSSINGS
 [[crossing]]

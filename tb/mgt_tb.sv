@@ -80,6 +80,7 @@ module mgt_tb;
   real   apb_period_ns;
   real   apb_phase_ns;
   real   watchdog_ns;
+  int    walk_contexts;   // from ID after reset, also the number of result credits
 
   // ERRORS
   int error_count;
@@ -267,6 +268,8 @@ module mgt_tb;
   longint results_total;
   longint first_bucket_hits;
   int     max_first_bucket_hit_latency;
+  int     max_uncontended_hit_latency;
+  longint ready_low_cycles [$];
 
   longint apb_cycle;
   int     apb_reset_edges;
@@ -405,6 +408,13 @@ module mgt_tb;
         last_ready_low = cycle;
       end
 
+      // Slots taken from admission
+      if (!req_ready && !quiet && rst_n) begin
+        ready_low_cycles.push_back(cycle);
+        while (ready_low_cycles[0] < cycle - 256)
+          void'(ready_low_cycles.pop_front());
+      end
+
       if (!res_ready)
         foreach (outstanding[tag])
           outstanding[tag].clean = 1'b0;
@@ -426,6 +436,7 @@ module mgt_tb;
 
   function automatic void core_reset_effect();
     outstanding.delete();
+    ready_low_cycles.delete();
     first_bucket_order.delete();
     result_held = 1'b0;
     model_reset();
@@ -459,13 +470,31 @@ module mgt_tb;
     outstanding[int'(r.tag)] = record;
     if (record.first_bucket)
       first_bucket_order.push_back(record.order);
-    if (outstanding.size() > 16)
-      fail($sformatf("%0d lookups in flight, more than the 16 result credits", outstanding.size()));
+    if (outstanding.size() > walk_contexts)
+      fail($sformatf("%0d lookups in flight, more than the %0d result credits", outstanding.size(), walk_contexts));
+  endfunction
+
+  // A lookup waits up to 2 cycles for its admission cycle, and each slot that takes that cycle first
+  // pushes it back by one, so a run of low req_ready cycles adds its whole length.
+  function automatic int admission_delay(longint start);
+    int delay;
+    int slots;
+    delay = 0;
+    forever begin
+      slots = 0;
+      foreach (ready_low_cycles[i])
+        if (ready_low_cycles[i] > start && ready_low_cycles[i] <= start + 2 + delay)
+          slots++;
+      if (slots == delay)
+        return delay;
+      delay = slots;
+    end
   endfunction
 
   function automatic void take_result();
     lookup_record record;
     int latency;
+    int delay;
     bit found;
     longint steps_low;
     longint steps_high;
@@ -499,9 +528,14 @@ module mgt_tb;
     end
 
     // Latency and order
-    if (record.clean && latency != 7)
-      fail($sformatf("first-bucket lookup tag %03h took %0d cycles, not 7 (request at cycle %0d, req_ready last low at %0d)",
-                     res_tag, latency, record.start_cycle, last_ready_low));
+    if (record.clean) begin
+      delay = admission_delay(record.start_cycle);
+      if (latency != 7 + delay)
+        fail($sformatf("first-bucket lookup tag %03h took %0d cycles, not 7 + %0d (request at cycle %0d, req_ready last low at %0d)",
+                       res_tag, latency, delay, record.start_cycle, last_ready_low));
+      if (delay == 0 && res_flags[FLAG_GROUP_HIT] && latency > max_uncontended_hit_latency)
+        max_uncontended_hit_latency = latency;
+    end
     if (latency > max_latency)
       max_latency = latency;
     if (record.first_bucket && res_flags[FLAG_GROUP_HIT]) begin
@@ -1203,6 +1237,15 @@ module mgt_tb;
     apb_rst_n = 1'b1;
   endtask
 
+  // ID gives the number of walk contexts and result credits
+  task automatic read_walk_contexts();
+    logic [31:0] id;
+    read_value(ADDR_ID, id);
+    if (id != ID_VALUE)
+      fail($sformatf("ID read %08h, expected %08h", id, ID_VALUE));
+    walk_contexts = int'(id[15:8]);
+  endtask
+
   task automatic start_up();
     rst_n = 1'b0;
     apb_rst_n = 1'b0;
@@ -1664,6 +1707,18 @@ module mgt_tb;
     check_register(ADDR_STATUS);
     read_entry_and_check(way, index);
 
+    // Every port of every way, each to a count that differs from its neighbours four ports away
+    /*verilator unroll_disable*/
+    for (int w = 0; w < 4; w++) begin
+      int refreshed;
+      refreshed = $urandom_range(255, 0);
+      write_entry(w, refreshed, random128(), {$urandom, $urandom}, '0);
+      /*verilator unroll_disable*/
+      for (int p = 0; p < 48; p++)
+        run_command(command_word(OP_REFRESH, w, refreshed, p, p % 3 + 1));
+      read_entry_and_check(w, refreshed);
+    end
+
     // Writes to CMD and staging are refused while a command is in progress
     next_table.copy_from(model_table);
     apply_command(next_table, command_word(OP_REFRESH, way, index, 5, 2));
@@ -1780,12 +1835,12 @@ module mgt_tb;
   task automatic fill_credits(int kind);
     res_ready_percent = 0;
     repeat (4) @(posedge clk);
-    send_requests(40, kind);
+    send_requests(walk_contexts + 16, kind);
     repeat (400) @(posedge clk);
-    if (outstanding.size() != 16)
-      fail($sformatf("%0d lookups accepted with res_ready held low, not 16", outstanding.size()));
+    if (outstanding.size() != walk_contexts)
+      fail($sformatf("%0d lookups accepted with res_ready held low, not %0d", outstanding.size(), walk_contexts));
     if (req_ready)
-      fail("req_ready high with 16 results held");
+      fail($sformatf("req_ready high with %0d results held", outstanding.size()));
     res_ready_percent = 100;
     wait_idle();
   endtask
@@ -1824,7 +1879,7 @@ module mgt_tb;
     logic [31:0] status;
     longint bound;
     longint start;
-    bound = ((walk_limit == 0 ? 1 : walk_limit) + 1) * 24 + 600;
+    bound = ((walk_limit == 0 ? 1 : walk_limit) + 1) * walk_contexts + 600;
     apb_transfer(1'b1, ADDR_CMD, command_word(OP_DRAIN), 4'hF, outcome);
     if (!outcome.done || outcome.error)
       fail("DRAIN was refused");
@@ -2168,6 +2223,35 @@ module mgt_tb;
     wait_idle();
     check_all_registers();
     read_entry_and_check(population[0].way, population[0].index);
+
+    test_mode_reset();
+  endtask
+
+  // Test mode bypasses the reset synchronizer, so the reset acts at the first edge. test_mode is
+  // raised and lowered only while the synchronizer's output agrees with rst_n, so that the switch
+  // itself makes no reset edge.
+  task automatic test_mode_reset();
+    write_ok(ADDR_MROUTER0, $urandom | 32'h1);
+    repeat (4) @(posedge clk);
+    test_mode = 1'b1;
+    @(posedge clk);
+    #(0.3 * clk_period_ns);
+    rst_n = 1'b0;
+    @(clk_sample);
+    @(clk_sample);
+    if (req_ready)
+      fail("req_ready high after the first edge of a core reset in test mode");
+    repeat (5) @(posedge clk);
+    test_mode = 1'b0;
+    @(posedge clk);
+    #(0.4 * clk_period_ns);
+    rst_n = 1'b1;
+    wait_core_ready();
+    check_all_registers();
+    forget_population();
+    build_population(3, 2);
+    run_traffic(100, TRAFFIC_MIXED);
+    check_counters();
   endtask
 
   // The reset process waits for the same APB edge as the transfer's setup
@@ -2492,7 +2576,8 @@ module mgt_tb;
     if (measured_results < needed)
       fail($sformatf("%0d results in %0d windows of 256 cycles, fewer than 255 per window", measured_results, windows));
     $display("FIGURE lookups_per_kcycle %0d", measured_results * 1000 / (256 * windows));
-    $display("FIGURE hit_latency_cycles %0d", max_first_bucket_hit_latency);
+    $display("FIGURE hit_latency_cycles %0d", max_uncontended_hit_latency);
+    $display("FIGURE hit_latency_worst_cycles %0d", max_first_bucket_hit_latency);
     $display("FIGURE window_start_ns %0d", longint'(real'(measure_from) * clk_period_ns));
     $display("FIGURE window_end_ns %0d", longint'(real'(measure_to) * clk_period_ns));
   endtask
@@ -2679,6 +2764,8 @@ module mgt_tb;
     results_total = 0;
     first_bucket_hits = 0;
     max_first_bucket_hit_latency = 0;
+    max_uncontended_hit_latency = 0;
+    walk_contexts = 0;
     apb_cycle = 0;
     apb_reset_edges = 0;
     judge_apb = 1'b0;
@@ -2705,6 +2792,7 @@ module mgt_tb;
 
     run_clocks();
     start_up();
+    read_walk_contexts();
     run_started = 1'b1;
     if (!known_test(test_name)) begin
       fail($sformatf("unknown test %s", test_name));

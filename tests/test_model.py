@@ -316,14 +316,14 @@ def test_drain_and_none_leave_the_table(table):
 
 def test_registers_and_reset_values():
     table = mgt_model.MulticastGroupTable()
-    assert read(table, 0x000) == 0x4D47_1801
+    assert read(table, 0x000) == 0x4D47_0801
     assert read(table, 0x008) == 16
     assert read(table, 0x00C) == 0x0004_0000
     assert read(table, 0x01C) == 0
     assert read(table, 0x3FC) == 0
 
     write(table, 0x000, 0)
-    assert read(table, 0x000) == 0x4D47_1801
+    assert read(table, 0x000) == 0x4D47_0801
     write(table, 0x014, 0xFFFF_FFFF)
     assert read(table, 0x014) == 0xFFFF
 
