@@ -5,7 +5,7 @@ PYTHON ?= python3
 include flow/flow.mk
 -include tb/bench.mk
 
-.PHONY: check function model-test vectors early signoff
+.PHONY: check function model-test vectors early signoff scan-shift xcheck xcheck-gates vt-share own-checks
 
 # CI
 check: model-test function flow-check early
@@ -25,3 +25,21 @@ early: global-place
 # SIGN-OFF
 signoff: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+# OWN CHECKS
+# Placed database until the route lands; the final database replaces it then.
+CHECK_DATABASE ?= $(FLOW_RESULTS)/3_place.odb
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_DATABASE) --report $(FLOW_REPORTS)/3_scan_chains.rpt
+
+xcheck:
+	$(PYTHON) scripts/xcheck.py
+
+xcheck-gates:
+	$(PYTHON) scripts/xcheck.py --netlist $(CHECK_DATABASE)
+
+vt-share:
+	$(PYTHON) scripts/vt_share.py $(CHECK_DATABASE)
+
+own-checks: scan-shift xcheck xcheck-gates vt-share

@@ -1,4 +1,3 @@
-// Shifts a stimulus through every scan chain of the gate netlist and prints what leaves.
 `timescale 1ns/10ps
 
 module scan_shift_tb;

@@ -1,4 +1,3 @@
-// Four-state check that no control output of mgt is unknown once its reset has acted.
 `timescale 1ns/1ps
 
 module xcheck_tb;
@@ -46,8 +45,9 @@ module xcheck_tb;
   always #(APB_PERIOD / 2) apb_clk = ~apb_clk;
 
   // RESETS
-  // Each reset is held for its minimum length and has acted by the third rising
-  // edge of its clock, and the APB outputs one edge later.
+  // Each reset is held low for its minimum length, four clk or three apb_clk cycles
+  // from time 0. The core outputs are known from the third rising edge of clk and
+  // the APB outputs from the fourth of apb_clk.
   int  core_edges = 0;
   int  apb_edges = 0;
   bit  core_checked = 1'b0;
@@ -57,37 +57,37 @@ module xcheck_tb;
     core_edges <= core_edges + 1;
     if (core_edges == 2)
       core_checked <= 1'b1;
-    if (core_edges == 3)
+    if (core_edges == 4)
       rst_n <= 1'b1;
   end
 
   always @(posedge apb_clk) begin
     apb_edges <= apb_edges + 1;
-    if (apb_edges == 2)
+    if (apb_edges == 3) begin
       apb_rst_n <= 1'b1;
-    if (apb_edges == 3)
       apb_checked <= 1'b1;
+    end
   end
 
   // MONITORS
   int errors = 0;
   int samples = 0;
 
-  task automatic report_unknown(string name, logic [127:0] value);
+  task automatic report_unknown(string name);
     errors++;
     if (errors <= 10)
-      $display("XCHECK unknown %s = %h at %0t ps", name, value, $time);
+      $display("XCHECK unknown %s at %0t ps", name, $time);
   endtask
 
   always @(clk) begin
     if (core_checked) begin
       samples++;
       if ($isunknown(req_ready))
-        report_unknown("req_ready", req_ready);
+        report_unknown("req_ready");
       if ($isunknown(res_valid))
-        report_unknown("res_valid", res_valid);
+        report_unknown("res_valid");
       if (res_valid === 1'b1 && $isunknown({res_tag, res_mask, res_flags}))
-        report_unknown("result", {res_tag, res_mask, res_flags});
+        report_unknown("result");
     end
   end
 
@@ -95,11 +95,11 @@ module xcheck_tb;
     if (apb_checked) begin
       samples++;
       if ($isunknown(apb_pready))
-        report_unknown("apb_pready", apb_pready);
+        report_unknown("apb_pready");
       if ($isunknown(apb_pslverr))
-        report_unknown("apb_pslverr", apb_pslverr);
+        report_unknown("apb_pslverr");
       if (apb_pready === 1'b1 && $isunknown(apb_prdata))
-        report_unknown("apb_prdata", apb_prdata);
+        report_unknown("apb_prdata");
     end
   end
 
