@@ -15,7 +15,7 @@ Outline
 
 The outline follows from a starting utilization of 52%, counted as the cell area
 after synthesis with every flop already a scan flop, plus the macros, over the
-core area. The synthesis at 24 walk contexts gives the figures below. The
+core area. The synthesis at 8 walk contexts gives the figures below. The
 generator rounds the height to 2.16 um, where rows and M4 tracks meet, and the
 width to 0.432 um, where sites and M5 tracks meet.
 
@@ -25,17 +25,17 @@ width to 0.432 um, where sites and M5 tracks meet.
    * - Quantity
      - Value
    * - Cell area after synthesis
-     - 6,837 um2
-   * - Scan growth (12,470 flops, DFFHQNx1 to SDFHx1)
-     - 910 um2
+     - 4,937 um2
+   * - Scan growth (DFFHQNx1 to SDFHx1)
+     - 565 um2
    * - Macro area (LEF)
      - 18,242 um2
    * - Core area at 52%
-     - 49,981 um2
+     - 45,662 um2
    * - Core
-     - 472.608 x 105.840 um
+     - 450.144 x 101.520 um
    * - Die (2.16 um margin)
-     - 476.928 x 110.160 um
+     - 454.464 x 105.840 um
 
 The outline is recomputed from each synthesis until the RTL is frozen. After that
 the generator is given the frozen width and height.
@@ -49,9 +49,9 @@ stand in pairs. An 84 um macro leaves no room for logic beside it in a core of
 all on one vertical edge on M4, so each macro turns that edge to the channel that
 it serves (R0 faces west, MY faces east), and the other edges meet back to back.
 
-.. code-block:: none
+.. code-block:: text
 
-   x (um)  2   20  37   57  74  91  111 128 145   180 197 214  234 251 268  288 305 338              458 475
+   x (um)  2   18  35   54  71  88  106 123 139   172 189 205  224 241 257  276 293 326              435 452
            +------+---+----+---+---+----+---+---+-----+---+---+----+---+---+----+---+---+----------------+---+
    band    | APB  |     request registers, hash, admission, CPU bus, key and S4 buses along the strip      |   |
            |      +---+----+---+---+----+---+---+-----+---+---+----+---+---+----+---+---+----------------+   |
@@ -71,7 +71,7 @@ its neighbour.
 Channels
 --------
 
-The width that the macros leave (255 um) is shared out by weight. A channel holds
+The width that the macros leave (232 um) is shared out by weight. A channel holds
 the logic of the macros that face it, and the weights follow the flops and macro
 pins that each channel takes in the first synthesis. No channel is narrower than
 16 um, so that each of its rows keeps a tap.
@@ -86,33 +86,36 @@ pins that each channel takes in the first synthesis. No channel is narrower than
      - Flops
    * - APB
      - 0.7
-     - 17.9
+     - 16.3
      - APB half of the crossing, and room for the west pins
      - 80
    * - Way (each of four)
      - 0.8
-     - 20.4
+     - 18.6
      - Key copy, compare, member reduce, staging registers, aging slice
      - 379 to 508
    * - Select
      - 1.4
-     - 35.7
+     - 32.6
      - Ingress, hash, admission, way select
-     - 1,307
+     - 1,297
    * - Walk
      - 4.7
-     - 119.8
+     - 109.3
      - Walk contexts, source compare, merge, result buffer
-     - 8,854
+     - 4,142
 
-The east end takes 71% of the flops, most of them in the walk-context
-file, and it also faces 794 pins of the two source macros, so it gets the widest
-channel. In the first placement the registers, counters and maintenance engine
-settled in the band over the select channel, near the configuration they feed,
-and the APB channel held only the 80 flops of the APB half. That channel is
-therefore kept at the minimum width, and its share went to the walk channel. Rows stop 2.16 um beside and 1.08 um above every macro. That keep-out
-leaves room for the M4 pin escapes and for the supply stacks at the macro edge.
-The band above the row is 21.8 um tall and carries the request registers under
+The east end takes over half of the flops, in the walk contexts, the result
+buffer and the source stage, and it also faces 794 pins of the two source macros,
+so it gets the widest channel. In the first placement the registers, counters and
+maintenance engine settled in the band over the select channel, near the
+configuration they feed, and the APB channel held only the 80 flops of the APB
+half. That channel is therefore kept near the minimum width, and its share went
+to the walk channel.
+
+Rows stop 2.16 um beside and 1.08 um above every macro. That keep-out leaves room
+for the M4 pin escapes and for the supply stacks at the macro edge.
+The band above the row is 17.5 um tall and carries the request registers under
 their pins and the buses that run along the strip.
 
 Pins
@@ -166,25 +169,25 @@ carry power only. We count the free tracks along the strip at a cut as follows.
      - 1,312
      - 1,090, less the pads of the macro supply stacks
    * - M6 in the band
-     - 20.8
+     - 16.4
      - 0.064
-     - 324
-     - 324
+     - 256
+     - 256
    * - M4 in the band
-     - 20.8
+     - 16.4
      - 0.048
-     - 432
-     - 432
+     - 342
+     - 342
    * - M2 in the band
-     - 20.8
+     - 16.4
      - 0.036
-     - 577
-     - 250, the rest taken by rails and cell pins
+     - 456
+     - 200, the rest taken by rails and cell pins
    * - Total
      -
      -
      -
-     - 2,096, or about 1,570 at 75% use
+     - 1,888, or about 1,420 at 75% use
 
 The buses that cross each cut follow from the pipeline. The key bus (128 key bits,
 8 index bits and 4 controls) runs from the select channel to the ways. Each way
@@ -203,51 +206,52 @@ register and to the east end, and a few counter events and credits (12) come bac
      - S4 word
      - CPU, maintenance, configuration, events
      - Total
-     - Share of 1,570
+     - Share of 1,420
    * - APB to way 0
      - 0
      - 0
      - 0
      - 165
      - 165
-     - 11%
+     - 12%
    * - Way 0 to way 1
      - 140
      - 49
      - 0
      - 159
      - 348
-     - 22%
+     - 25%
    * - Way 1 to select
      - 140
      - 98
      - 0
      - 159
      - 397
-     - 25%
+     - 28%
    * - Select to way 2
      - 140
      - 98
      - 115
      - 165
      - 518
-     - 33%
+     - 36%
    * - Way 2 to way 3
      - 140
      - 49
      - 115
      - 165
      - 469
-     - 30%
+     - 33%
    * - Way 3 to the east end
      - 0
      - 0
      - 115
      - 165
      - 280
-     - 18%
+     - 20%
 
-The busiest cut, east of the select channel, uses about a third of the tracks.
+The busiest cut, east of the select channel, uses a little over a third of the
+tracks.
 Global routing with no overflow is the check of this table.
 
 Power grid
@@ -288,7 +292,7 @@ pdngen add only their vias to M9. Vias between M8 and M9 have a cut pitch of
 The pitch is derived from the current. The block draws 110 to 130 mW at the
 typical corner, including about 66 mW of macros. The grid is frozen before the
 1.0 GHz revision, so we size it for 130 mW plus 4%, or 135 mW and 193 mA per rail
-at 0.7 V. That is 3.9 uA/um2 over the core (2.7 W/mm2), and 3.0 uA/um2 in the
+at 0.7 V. That is 4.2 uA/um2 over the core (3.0 W/mm2), and 3.5 uA/um2 in the
 channels once the macro current is taken out. The limit is 3% of the supply, or
 21 mV, on each rail. Resistances are the platform's (rails 70.4 and 46.2 ohm/um on
 M1 and M2, vias 17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5, 8.2 ohm for V6 and
@@ -300,21 +304,21 @@ V7 and 6.3 ohm for V8), and 0.4 ohm a square on M8 and M9.
    * - Part of the path
      - Estimate
      - Drop (mV)
-   * - Rails between stacks 10.8 um apart, 1.61 uA/um on 27.9 ohm/um
+   * - Rails between stacks 10.8 um apart, 1.87 uA/um on 27.9 ohm/um
      - i r p\ :sup:`2` / 8
-     - 0.7
-   * - Stack from M2 to M9 (80.7 ohm) carrying 17 uA
+     - 0.8
+   * - Stack from M2 to M9 (80.7 ohm) carrying 20 uA
      - I R
-     - 1.4
+     - 1.6
    * - Mesh, 2.7 ohm a square on M9 and 4.1 on M8, fed by 16 um bump contacts every 50 um
-     - I R\ :sub:`sq` ln(a / d) / 2 pi, I = 9.7 mA
-     - 5.8
+     - I R\ :sub:`sq` ln(a / d) / 2 pi, I = 10.6 mA
+     - 6.4
    * - Stacks from M4 to M9 on a 256x64 macro (46.3 ohm, 54 stacks under one strap)
      - I R
      - 3.8
    * - Worst path, macro supply
      -
-     - 9.6
+     - 10.2
 
 The worst path stays under half of the 21 mV budget. The margin covers the drop
 inside the macros, which their abstract does not show, and the feed model, which
@@ -326,7 +330,7 @@ Clock tree
 
 The core clock enters on the west edge. The tree is built after placement from
 BUFx12 buffers, with clock wires estimated on M5 instead of the platform's
-51 ohm/um. The tree builder makes one tree for the 24 clock gates of the walk
+51 ohm/um. The tree builder makes one tree for the 8 clock gates of the walk
 contexts and one for the registers, and each gate drives its own subtree of one
 walk context. The APB clock has 80 flops and a tree of its own.
 
@@ -356,8 +360,8 @@ two more pins than DFFHQN. The scan enable goes to every SE pin. After global
 placement the flops are stitched by location into 32 chains.
 
 - Chain 0 takes the 80 ``apb_clk`` flops.
-- The 12,390 ``clk`` flops are sorted along the strip and cut into 31 slabs of
-  399 or 400 flops, one a chain, against a limit of 500, so that every chain
+- The 7,667 ``clk`` flops are sorted along the strip and cut into 31 slabs of
+  247 or 248 flops, one a chain, against a limit of 500, so that every chain
   stays local.
 - Inside a slab the flops behind each clock gate, and the free ones, form runs
   that follow each other by their mean position, and each run is walked in

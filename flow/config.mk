@@ -1,0 +1,78 @@
+export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+export FLOW_GENERATED ?= $(WORK_HOME)/generated
+
+export DESIGN_NAME = mgt
+export DESIGN_NICKNAME = mgt
+export PLATFORM = asap7
+
+# SYNTHESIS
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1041.7
+export CORNER = WC
+# LVT gives the flops and clock buffers, and SLVT is left to timing repair.
+export ASAP7_USE_VT = LVT SLVT
+# The stock adder map and Yosys's own ABC pass give slow logic at this size.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+# The walk-context file is built of flops and is larger than the default limit.
+export SYNTH_MEMORY_MAX_BITS = 16384
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+-include $(FLOW_GENERATED)/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(FLOW_GENERATED)/macros.tcl
+export IO_CONSTRAINTS = $(FLOW_GENERATED)/pins.tcl
+export MACRO_PLACE_HALO = 2.16 1.08
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export REMOVE_ABC_BUFFERS = 0
+
+# PLACEMENT
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/pre_resize.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/global_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
+
+# CLOCK TREE
+export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# The walk contexts hang behind 24 clock gates, whose subtrees the tree builder
+# leaves up to 90 ps apart unless it balances their levels.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
+
+# REPAIR
+# Setup is repaired to 60 ps beyond the 960 MHz clock, the part of the 1.0 GHz
+# raise that the timing ECO must not have to find.
+export SETUP_SLACK_MARGIN = 60
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# REPORTS
+# The stage metrics take minutes a stage at this size, so flow/report_stage.tcl reports instead.
+export SKIP_REPORT_METRICS = 1

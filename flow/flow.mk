@@ -1,0 +1,130 @@
+FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(FLOW_PROJECT)/build/flow
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/mgt/base
+FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/mgt/base
+FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/mgt/base
+FLOW_STAMPS = $(FLOW_BUILD)/stamps
+FLOW_GENERATED = $(FLOW_BUILD)/generated
+FLOW_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+
+# The platform sets DONT_USE_CELLS with '=', so the list is given on the command line.
+# DFFHQx4 is barred because it has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
+  WORK_HOME=$(FLOW_BUILD) \
+  FLOW_GENERATED=$(FLOW_GENERATED) \
+  NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+STAMP = python3 $(FLOW_PROJECT)/flow/stamp.py
+
+# STAGE INPUTS
+# A stage is redone when the content of its inputs changes, whatever the file dates.
+SYNTH_INPUTS = $(or $(VERILOG_FILES),'$(FLOW_PROJECT)/rtl/*.sv') \
+  $(FLOW_PROJECT)/constraints/func.sdc \
+  $(FLOW_PROJECT)/flow/config.mk@SYNTHESIS,CORNERS \
+  "dont_use=$(FLOW_DONT_USE)"
+FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth \
+  $(FLOW_PROJECT)/flow/config.mk@FLOORPLAN,REPAIR,ROUTING \
+  $(FLOW_PROJECT)/flow/floorplan.py \
+  $(FLOW_PROJECT)/flow/scan_swap.tcl \
+  $(FLOW_PROJECT)/flow/tapcell.tcl \
+  $(FLOW_PROJECT)/flow/pdn.tcl
+GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan \
+  $(FLOW_PROJECT)/flow/config.mk@PLACEMENT,REPAIR \
+  $(FLOW_PROJECT)/flow/scan_stitch.tcl \
+  $(FLOW_PROJECT)/flow/global_connect.tcl
+PLACE_INPUTS = $(FLOW_STAMPS)/global_place \
+  $(FLOW_PROJECT)/flow/config.mk@PLACEMENT,REPAIR \
+  $(FLOW_PROJECT)/flow/pre_resize.tcl
+
+CTS_INPUTS = $(FLOW_STAMPS)/place \
+  $(FLOW_PROJECT)/flow/config.mk@CLOCK\ TREE,REPAIR \
+  $(FLOW_PROJECT)/flow/pre_cts.tcl \
+  $(FLOW_PROJECT)/flow/post_cts.tcl
+GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts \
+  $(FLOW_PROJECT)/flow/config.mk@ROUTING,REPAIR
+
+.PHONY: synth floorplan global-place place cts global-route flow-check
+
+# SYNTHESIS
+synth:
+	@if $(STAMP) check $(FLOW_STAMPS)/synth $(SYNTH_INPUTS) && test -f $(FLOW_RESULTS)/1_synth.odb; then \
+	  echo "synth: up to date"; \
+	else \
+	  $(ORFS) clean_synth && \
+	  $(ORFS) synth && \
+	  $(STAMP) write $(FLOW_STAMPS)/synth $(SYNTH_INPUTS); \
+	fi
+
+# FLOORPLAN
+floorplan: synth
+	@if $(STAMP) check $(FLOW_STAMPS)/floorplan $(FLOORPLAN_INPUTS) && test -f $(FLOW_RESULTS)/2_floorplan.odb; then \
+	  echo "floorplan: up to date"; \
+	else \
+	  python3 $(FLOW_PROJECT)/flow/floorplan.py \
+	    --synth-stat $(FLOW_REPORTS)/synth_stat.txt \
+	    --platform $(FLOW_HOME)/platforms/asap7 \
+	    --out $(FLOW_GENERATED) && \
+	  $(ORFS) clean_floorplan && \
+	  $(ORFS) do-floorplan && \
+	  $(STAMP) write $(FLOW_STAMPS)/floorplan $(FLOORPLAN_INPUTS); \
+	fi
+
+# PLACEMENT
+global-place: floorplan
+	@if $(STAMP) check $(FLOW_STAMPS)/global_place $(GLOBAL_PLACE_INPUTS) && test -f $(FLOW_RESULTS)/3_3_place_gp.odb; then \
+	  echo "global-place: up to date"; \
+	else \
+	  $(ORFS) clean_place && \
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	  $(STAMP) write $(FLOW_STAMPS)/global_place $(GLOBAL_PLACE_INPUTS); \
+	fi
+
+place: global-place
+	@if $(STAMP) check $(FLOW_STAMPS)/place $(PLACE_INPUTS) && test -f $(FLOW_RESULTS)/3_place.odb; then \
+	  echo "place: up to date"; \
+	else \
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+	  $(STAMP) write $(FLOW_STAMPS)/place $(PLACE_INPUTS); \
+	fi
+
+# CLOCK TREE AND GLOBAL ROUTE
+cts: place
+	@if $(STAMP) check $(FLOW_STAMPS)/cts $(CTS_INPUTS) && test -f $(FLOW_RESULTS)/4_cts.odb; then \
+	  echo "cts: up to date"; \
+	else \
+	  $(ORFS) clean_cts && \
+	  $(ORFS) do-cts && \
+	  $(STAMP) write $(FLOW_STAMPS)/cts $(CTS_INPUTS); \
+	fi
+
+global-route: cts
+	@if $(STAMP) check $(FLOW_STAMPS)/global_route $(GLOBAL_ROUTE_INPUTS) && test -f $(FLOW_RESULTS)/5_1_grt.odb; then \
+	  echo "global-route: up to date"; \
+	else \
+	  $(ORFS) do-5_1_grt && \
+	  $(STAMP) write $(FLOW_STAMPS)/global_route $(GLOBAL_ROUTE_INPUTS); \
+	fi
+
+# STAGE REPORTS
+# make -f flow/flow.mk report-3_place, report-4_cts and so on.
+report-%:
+	cd $(FLOW_PROJECT) && FLOW_RESULTS=$(FLOW_RESULTS) FLOW_HOME=$(FLOW_HOME) \
+	  FLOW_STAGE=$* FLOW_SDC_NAME=$(if $(filter 3_%,$*),3_place.sdc,$*.sdc) \
+	  $(if $(filter 3_% 2_%,$*),,FLOW_CLOCK_WIRES=M5) \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -log $(FLOW_REPORTS)/$*_timing.rpt -exit flow/report_stage.tcl
+
+# CI CHECK
+# The globally placed design must be fully constrained, with legal macros and every
+# supply pin connected, and must meet the floorplan and scan targets.
+flow-check: global-place
+	cd $(FLOW_PROJECT) && FLOW_RESULTS=$(FLOW_RESULTS) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -log $(FLOW_LOGS)/check_placed.log -exit scripts/check_placed.tcl
+	cd $(FLOW_PROJECT) && python3 scripts/check_floorplan.py \
+	  --results $(FLOW_RESULTS) --generated $(FLOW_GENERATED) --config flow/config.mk
