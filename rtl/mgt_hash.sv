@@ -25,6 +25,28 @@ module mgt_hash (
     return remainder;
   endfunction
 
+  // The CRC is linear, so each index bit is the parity of the message bits
+  // whose own CRC sets it. Parity of a masked word maps to a balanced XOR
+  // tree, where the shift loop above would be a chain 16 levels deep.
+  function automatic logic [126:0] crc8_mask(input logic [2:0] index_bit);
+    logic [126:0] mask;
+    logic [7:0] single;
+    for (int i = 0; i < 127; i++) begin
+      single = crc8(127'(1) << i);
+      mask[i] = single[index_bit];
+    end
+    return mask;
+  endfunction
+
+  localparam logic [126:0] CRC_MASK_0 = crc8_mask(0);
+  localparam logic [126:0] CRC_MASK_1 = crc8_mask(1);
+  localparam logic [126:0] CRC_MASK_2 = crc8_mask(2);
+  localparam logic [126:0] CRC_MASK_3 = crc8_mask(3);
+  localparam logic [126:0] CRC_MASK_4 = crc8_mask(4);
+  localparam logic [126:0] CRC_MASK_5 = crc8_mask(5);
+  localparam logic [126:0] CRC_MASK_6 = crc8_mask(6);
+  localparam logic [126:0] CRC_MASK_7 = crc8_mask(7);
+
   logic [127:0] key;
   logic         prefix_ok;
   logic [7:0]   index;
@@ -40,7 +62,17 @@ module mgt_hash (
   assign key[31:0] = head_group[31:0];
 
   // INDEX
-  assign index = crc8(key[126:0]) ^ {2'b00, head_vlan[5:0]};
+  logic [7:0] crc;
+
+  assign crc[0] = ^(key[126:0] & CRC_MASK_0);
+  assign crc[1] = ^(key[126:0] & CRC_MASK_1);
+  assign crc[2] = ^(key[126:0] & CRC_MASK_2);
+  assign crc[3] = ^(key[126:0] & CRC_MASK_3);
+  assign crc[4] = ^(key[126:0] & CRC_MASK_4);
+  assign crc[5] = ^(key[126:0] & CRC_MASK_5);
+  assign crc[6] = ^(key[126:0] & CRC_MASK_6);
+  assign crc[7] = ^(key[126:0] & CRC_MASK_7);
+  assign index = crc ^ {2'b00, head_vlan[5:0]};
 
   always_ff @(posedge clk) begin
     key_e1 <= key;

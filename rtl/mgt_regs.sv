@@ -73,8 +73,8 @@ module mgt_regs #(
   localparam logic [11:2] ADDR_CNT_OVERRUNS = 10'h015;
 
   // ACCESS REGISTER
-  // The access is held for one cycle so that the decode and the read
-  // return along the strip each get a whole cycle.
+  // The access is held for one cycle so that the decode gets a whole
+  // cycle before the bus register.
   logic        access_valid;
   logic        access_write;
   logic [11:2] access_addr;
@@ -114,15 +114,26 @@ module mgt_regs #(
   assign write_ok = access_valid & access_write & !refused;
 
   // CPU BUS
-  assign cpu_write = write_ok & stage_hit;
-  assign cpu_word = access_addr[5:2];
-  assign cpu_wdata = access_wdata;
-  assign cpu_source_select = source_stage_hit;
-
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      cpu_way_select[w] = way_stage_hit & (access_addr[7:6] == 2'(w));
+  // The bus is registered before it runs the length of the strip, so a
+  // staging write lands one cycle after the decode and its read data comes
+  // back in the cycle after that.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cpu_write <= 1'b0;
+      cpu_source_select <= 1'b0;
+      cpu_way_select <= '0;
+    end else begin
+      cpu_write <= write_ok & stage_hit;
+      cpu_source_select <= source_stage_hit;
+      for (int w = 0; w < 4; w++) begin
+        cpu_way_select[w] <= way_stage_hit & (access_addr[7:6] == 2'(w));
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    cpu_word <= access_addr[5:2];
+    cpu_wdata <= access_wdata;
   end
 
   // COMMAND
@@ -206,20 +217,48 @@ module mgt_regs #(
       ADDR_CNT_STEPS:    read_data = counter[3];
       ADDR_CNT_CUTS:     read_data = counter[4];
       ADDR_CNT_OVERRUNS: read_data = counter[5];
-      default:           read_data = way_rdata[0] | way_rdata[1] | way_rdata[2] | way_rdata[3] | source_rdata;
+      default:           read_data = 32'd0;
     endcase
   end
 
   // RESPONSE
+  // Register reads are held for a cycle, so that they leave together with
+  // staging reads from the bus.
+  logic        response_valid;
+  logic        response_read;
+  logic        response_staging;
+  logic        response_error;
+  logic [31:0] response_data;
+  logic [31:0] staging_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+      response_read <= 1'b0;
+      response_error <= 1'b0;
+    end else begin
+      response_valid <= access_valid;
+      response_read <= access_valid & !access_write;
+      response_error <= access_valid & refused;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_staging <= stage_hit;
+    response_data <= read_data;
+  end
+
+  assign staging_data = way_rdata[0] | way_rdata[1] | way_rdata[2] | way_rdata[3] | source_rdata;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_done <= 1'b0;
       reg_rdata <= '0;
       reg_error <= 1'b0;
     end else begin
-      reg_done <= access_valid;
-      reg_rdata <= (access_valid & !access_write) ? read_data : 32'd0;
-      reg_error <= access_valid & refused;
+      reg_done <= response_valid;
+      reg_rdata <= !response_read ? 32'd0 : response_staging ? staging_data : response_data;
+      reg_error <= response_error;
     end
   end
 

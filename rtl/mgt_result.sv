@@ -77,9 +77,12 @@ module mgt_result #(
     end
   end
 
+  // Every new result is written into the free entry at the write pointer,
+  // and only the pointer waits for res_ready. This keeps res_ready, which
+  // arrives late in the cycle, off the enables of the buffer's flops.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (buffer_push && (write_pointer == POINTER_BITS'(i))) begin
+      if (result_valid && (write_pointer == POINTER_BITS'(i))) begin
         buffer[i] <= new_word;
       end
     end
