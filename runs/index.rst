@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Timing is at the slow
+corner (SS, 0.63 V, 100 C) for setup and at the fast corner for hold, with 5%
+derates, 10% on the SRAM views and the clocks' uncertainty. Setup before the
+clock tree is with ideal clocks. Area counts cells, taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`synth_size`
+     - 16 and 24 contexts
+     - Synthesis
+     -
+     -
+     -
+     -
+     -
+     - 23,564 and 24,372 with macros
+   * - :doc:`place_first`
+     - 16 contexts
+     - Detailed placement
+     - -17.9
+     - -69.0
+     - -14.5
+     -
+     -
+     - 24,982
+   * - :doc:`cts_first`
+     - 24 contexts
+     - Clock tree and repair
+     - +39.6
+     - 0
+     - -59.9
+     -
+     -
+     - 27,862
+   * - :doc:`stitch_by_branch`
+     - 24 contexts
+     - Detailed placement
+     - -127.6
+     - -116,906
+     -
+     -
+     -
+     -
+   * - :doc:`grt_first`
+     - 8 contexts
+     - Global route and repair
+     - +24.7
+     - 0
+     - +10.0
+     - 0
+     -
+     - 24,848
