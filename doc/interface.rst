@@ -410,7 +410,8 @@ its request transfer until its result is formed. When every context is held,
 ``req_ready`` is low until one is released.
 
 A walk step of one lookup takes 6 cycles from one bucket's read to the next,
-and steps of different lookups overlap. Slots are given to maintenance first,
+and steps of different lookups overlap. A lookup that reads k buckets with
+nothing contending therefore has a latency of 7 + 6 (k - 1) cycles. Slots are given to maintenance first,
 then to walk steps, then to new lookups.
 
 Registers
@@ -618,8 +619,8 @@ A bucket that has been unlinked may be rewritten only after a DRAIN that was
 started after the unlink has finished. DRAIN finishes within
 (WALK_LIMIT + 1) x 24 + 600 cycles of the CMD write reaching the core,
 whatever traffic follows. The bound counts 24 cycles for each bucket, which
-covers a walk step of 6 cycles and the wait for a slot behind the other
-contexts.
+covers a walk step of 6 cycles, the wait for a slot behind the other 7
+contexts and a maintenance slot.
 
 Aging
 ~~~~~

@@ -80,7 +80,7 @@ module mgt_tb;
   real   apb_period_ns;
   real   apb_phase_ns;
   real   watchdog_ns;
-  int    walk_contexts;   // from ID after reset, also the number of result credits
+  int    walk_contexts;   // from ID after reset
 
   // ERRORS
   int error_count;
@@ -257,6 +257,7 @@ module mgt_tb;
   int     core_events;
   longint core_ready_cycle;
   bit     clean_phase;
+  bit     contexts_watch;   // every lookup in flight still holds its walk context
   bit     ready_watch;
   longint last_ready_low;
   bit     res_ready_seen_low;
@@ -415,6 +416,13 @@ module mgt_tb;
           void'(ready_low_cycles.pop_front());
       end
 
+      // Credits
+      // req_ready comes from a flop, so it is already low at the edge after the sixteenth transfer.
+      if (req_ready && !quiet && rst_n && outstanding.size() >= RESULT_CREDITS)
+        fail($sformatf("req_ready high with %0d lookups in flight", outstanding.size()));
+      if (contexts_watch && req_ready && outstanding.size() >= walk_contexts)
+        fail($sformatf("req_ready high with %0d walks holding the %0d walk contexts", outstanding.size(), walk_contexts));
+
       if (!res_ready)
         foreach (outstanding[tag])
           outstanding[tag].clean = 1'b0;
@@ -470,8 +478,11 @@ module mgt_tb;
     outstanding[int'(r.tag)] = record;
     if (record.first_bucket)
       first_bucket_order.push_back(record.order);
-    if (outstanding.size() > walk_contexts)
-      fail($sformatf("%0d lookups in flight, more than the %0d result credits", outstanding.size(), walk_contexts));
+    if (outstanding.size() > RESULT_CREDITS && walk_in_flight)
+      fail($sformatf("%0d lookups in flight with walks among them, more than the %0d result credits",
+                     outstanding.size(), RESULT_CREDITS));
+    else if (outstanding.size() > RESULT_CREDITS)
+      fail($sformatf("%0d lookups in flight, more than the %0d result credits", outstanding.size(), RESULT_CREDITS));
   endfunction
 
   // A lookup waits up to 2 cycles for its admission cycle, and each slot that takes that cycle first
@@ -528,6 +539,9 @@ module mgt_tb;
     end
 
     // Latency and order
+    if (found && latency < 6 * steps_low)
+      fail($sformatf("walk result tag %03h after %0d cycles, too soon for %0d further buckets at 6 cycles each",
+                     res_tag, latency, steps_low));
     if (record.clean) begin
       delay = admission_delay(record.start_cycle);
       if (latency != 7 + delay)
@@ -1237,7 +1251,7 @@ module mgt_tb;
     apb_rst_n = 1'b1;
   endtask
 
-  // ID gives the number of walk contexts and result credits
+  // ID gives the number of walk contexts
   task automatic read_walk_contexts();
     logic [31:0] id;
     read_value(ADDR_ID, id);
@@ -1283,7 +1297,7 @@ module mgt_tb;
     request_t r;
     r.ipv6 = 1'($urandom);
     r.vlan = 12'($urandom);
-    r.group = r.ipv6 ? {8'hff, random128() >> 8} : ipv4_junk($urandom);
+    r.group = r.ipv6 ? {8'hff, 120'(random128())} : ipv4_junk($urandom);
     r.source = r.ipv6 ? random128() : ipv4_junk($urandom);
     return r;
   endfunction
@@ -1449,7 +1463,7 @@ module mgt_tb;
     while (!placed) begin
       g.ipv6 = 1'($urandom);
       g.vlan = 12'($urandom);
-      g.group = g.ipv6 ? {8'hff, random128() >> 8} : {96'b0, 4'hE, 28'($urandom)};
+      g.group = g.ipv6 ? {8'hff, 120'(random128())} : {96'b0, 4'hE, 28'($urandom)};
       key = g.key();
       g.index = make_index(key, g.vlan);
       /*verilator unroll_disable*/
@@ -1832,17 +1846,51 @@ module mgt_tb;
   endtask
 
   // Holds res_ready low until the credits are used, then drains
-  task automatic fill_credits(int kind);
+  task automatic fill_credits(int kind, int walk_limit);
+    longint start;
     res_ready_percent = 0;
     repeat (4) @(posedge clk);
-    send_requests(walk_contexts + 16, kind);
-    repeat (400) @(posedge clk);
-    if (outstanding.size() != walk_contexts)
-      fail($sformatf("%0d lookups accepted with res_ready held low, not %0d", outstanding.size(), walk_contexts));
+    send_requests(RESULT_CREDITS + 16, kind);
+    start = cycle;
+    while (outstanding.size() < RESULT_CREDITS && cycle - start < 4000)
+      @(posedge clk);
+
+    // Every walk has ended within the DRAIN bound, so no further credit can come free.
+    repeat (drain_bound(walk_limit)) @(posedge clk);
+    if (outstanding.size() != RESULT_CREDITS)
+      fail($sformatf("%0d lookups accepted with res_ready held low, not %0d", outstanding.size(), RESULT_CREDITS));
     if (req_ready)
       fail($sformatf("req_ready high with %0d results held", outstanding.size()));
     res_ready_percent = 100;
     wait_idle();
+  endtask
+
+  // Looping walks cut at 255 buckets hold their contexts for more than 1,500 cycles, so no result is
+  // formed early on and every lookup in flight holds a context.
+  task automatic fill_contexts(group_entry g);
+    request_t r;
+    longint start;
+    write_ok(ADDR_WALK_LIMIT, 32'd255);
+    /*verilator unroll_disable*/
+    repeat (RESULT_CREDITS) begin
+      r = request_for(g, 0);
+      r.source = random_source(g.ipv6);
+      r.tag = next_tag;
+      next_tag = next_tag + 12'd1;
+      r.port = 6'($urandom_range(47, 0));
+      send_queue.push_back(r);
+    end
+    contexts_watch = 1'b1;
+    start = cycle;
+    repeat (20) @(posedge clk);
+
+    // A command does not wait for walks, only for its slot
+    run_command(command_word(OP_ENTRY_READ, g.way, g.index), 1000);
+    while (cycle - start < 1200)
+      @(posedge clk);
+    contexts_watch = 1'b0;
+    wait_idle();
+    write_ok(ADDR_WALK_LIMIT, 32'd16);
   endtask
 
   task automatic test_backpressure();
@@ -1854,12 +1902,13 @@ module mgt_tb;
     add_group(3, 1'b1, 1, g);
     set_config({$urandom, $urandom}, 1'b0, 8'd16);
 
-    fill_credits(TRAFFIC_FIRST_BUCKET);
-    fill_credits(TRAFFIC_SECOND_BUCKET);
-    fill_credits(TRAFFIC_LONG_WALKS);
+    fill_credits(TRAFFIC_FIRST_BUCKET, 16);
+    fill_credits(TRAFFIC_SECOND_BUCKET, 16);
+    fill_credits(TRAFFIC_LONG_WALKS, 16);
     write_ok(ADDR_WALK_LIMIT, 32'd40);
-    fill_credits(TRAFFIC_LONG_WALKS);
+    fill_credits(TRAFFIC_LONG_WALKS, 40);
     write_ok(ADDR_WALK_LIMIT, 32'd16);
+    fill_contexts(g);
 
     // Random backpressure
     /*verilator unroll_disable*/
@@ -1873,13 +1922,17 @@ module mgt_tb;
     check_counters();
   endtask
 
+  function automatic longint drain_bound(int walk_limit);
+    return longint'((walk_limit == 0 ? 1 : walk_limit) + 1) * DRAIN_CYCLES_PER_BUCKET + DRAIN_CYCLES_FIXED;
+  endfunction
+
   // DRAIN ends within its bound
   task automatic drain_within_bound(int walk_limit);
     apb_outcome_t outcome;
     logic [31:0] status;
     longint bound;
     longint start;
-    bound = ((walk_limit == 0 ? 1 : walk_limit) + 1) * walk_contexts + 600;
+    bound = drain_bound(walk_limit);
     apb_transfer(1'b1, ADDR_CMD, command_word(OP_DRAIN), 4'hF, outcome);
     if (!outcome.done || outcome.error)
       fail("DRAIN was refused");
@@ -2030,7 +2083,7 @@ module mgt_tb;
     do begin
       g.ipv6 = 1'($urandom);
       g.vlan = 12'($urandom);
-      g.group = g.ipv6 ? {8'hff, random128() >> 8} : {96'b0, 4'hE, 28'($urandom)};
+      g.group = g.ipv6 ? {8'hff, 120'(random128())} : {96'b0, 4'hE, 28'($urandom)};
       key = g.key();
       index = make_index(key, g.vlan);
     end while (index > 3 || !way_free(0, index));
@@ -2234,6 +2287,13 @@ module mgt_tb;
     write_ok(ADDR_MROUTER0, $urandom | 32'h1);
     repeat (4) @(posedge clk);
     test_mode = 1'b1;
+
+    // No reset while rst_n stays high
+    repeat (3) begin
+      @(clk_sample);
+      if (!req_ready)
+        fail("req_ready fell when test_mode rose with rst_n high");
+    end
     @(posedge clk);
     #(0.3 * clk_period_ns);
     rst_n = 1'b0;
@@ -2754,6 +2814,7 @@ module mgt_tb;
     core_events = 0;
     core_ready_cycle = 0;
     clean_phase = 1'b0;
+    contexts_watch = 1'b0;
     ready_watch = 1'b0;
     last_ready_low = -1000;
     result_held = 1'b0;

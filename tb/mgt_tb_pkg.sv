@@ -18,9 +18,14 @@ package mgt_tb_pkg;
   localparam logic [11:0] ADDR_CNT_CUTS     = 12'h050;
   localparam logic [11:0] ADDR_CNT_OVERRUNS = 12'h054;
 
-  localparam logic [31:0] ID_VALUE         = 32'h4D47_1801;
+  localparam logic [31:0] ID_VALUE         = 32'h4D47_0801;
   localparam logic [31:0] AGE_PERIOD_RESET = 32'h0004_0000;
   localparam logic [7:0]  WALK_LIMIT_RESET = 8'd16;
+
+  // LIMITS
+  localparam int RESULT_CREDITS          = 16;
+  localparam int DRAIN_CYCLES_PER_BUCKET = 24;
+  localparam int DRAIN_CYCLES_FIXED      = 600;
 
   function automatic logic [11:0] key_stage_address(int way, int k);
     return 12'h100 + 12'(way * 'h40) + 12'(4 * k);
