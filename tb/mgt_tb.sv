@@ -270,6 +270,7 @@ module mgt_tb;
   longint first_bucket_hits;
   int     max_first_bucket_hit_latency;
   int     max_uncontended_hit_latency;
+  int     exact_walk_latencies;
   longint ready_low_cycles [$];
 
   longint apb_cycle;
@@ -414,6 +415,8 @@ module mgt_tb;
         ready_low_cycles.push_back(cycle);
         while (ready_low_cycles[0] < cycle - 256)
           void'(ready_low_cycles.pop_front());
+        foreach (outstanding[tag])
+          outstanding[tag].ready_lows++;
       end
 
       // Credits
@@ -426,6 +429,11 @@ module mgt_tb;
       if (!res_ready)
         foreach (outstanding[tag])
           outstanding[tag].clean = 1'b0;
+
+      // A maintenance slot can hide in a cycle without a request
+      if (!res_ready || !req_valid)
+        foreach (outstanding[tag])
+          outstanding[tag].timed = 1'b0;
 
       if (res_valid && res_ready && !quiet)
         take_result();
@@ -475,6 +483,8 @@ module mgt_tb;
     record.start_cycle = cycle;
     predict_into(record);
     record.clean = clean_phase && record.first_bucket && !walk_in_flight;
+    record.timed = clean_phase;
+    record.ready_lows = 0;
     outstanding[int'(r.tag)] = record;
     if (record.first_bucket)
       first_bucket_order.push_back(record.order);
@@ -526,6 +536,11 @@ module mgt_tb;
         if (record.candidates[i].buckets - 1 > steps_high)
           steps_high = record.candidates[i].buckets - 1;
       end
+    // A walk limit lowered during a walk cuts it at its next bucket, which can lie between the two limits.
+    if (found && res_flags[FLAG_WALK_CUT])
+      foreach (record.candidates[i])
+        if (record.candidates[i].buckets - 1 > steps_high)
+          steps_high = record.candidates[i].buckets - 1;
     if (!found) begin
       string expected;
       expected = "";
@@ -539,9 +554,23 @@ module mgt_tb;
     end
 
     // Latency and order
-    if (found && latency < 6 * steps_low)
-      fail($sformatf("walk result tag %03h after %0d cycles, too soon for %0d further buckets at 6 cycles each",
-                     res_tag, latency, steps_low));
+    // Each slot that takes a cycle this lookup needs shows as a cycle with req_ready low, and so does
+    // each of its own walk steps, so with requests waiting in every cycle the count bounds the delay.
+    if (found && latency < 7 + 6 * steps_low)
+      fail($sformatf("result tag %03h after %0d cycles, sooner than 7 + 6 x %0d for %0d buckets", res_tag, latency,
+                     steps_low, steps_low + 1));
+    if (found && record.timed) begin
+      if (steps_low == steps_high && record.ready_lows == steps_low) begin
+        if (latency != 7 + 6 * steps_low)
+          fail($sformatf("uncontended lookup tag %03h reading %0d buckets took %0d cycles, not %0d", res_tag,
+                         steps_low + 1, latency, 7 + 6 * steps_low));
+        if (steps_low > 0)
+          exact_walk_latencies++;
+      end else if (latency > 7 + 5 * steps_high + record.ready_lows) begin
+        fail($sformatf("lookup tag %03h reading %0d to %0d buckets took %0d cycles, more than 7 + 6 (k - 1) and %0d slots",
+                       res_tag, steps_low + 1, steps_high + 1, latency, record.ready_lows - steps_low));
+      end
+    end
     if (record.clean) begin
       delay = admission_delay(record.start_cycle);
       if (latency != 7 + delay)
@@ -1286,6 +1315,7 @@ module mgt_tb;
   localparam int TRAFFIC_SECOND_BUCKET = 2;
   localparam int TRAFFIC_LONG_WALKS    = 3;
   localparam int TRAFFIC_LISTED        = 4;
+  localparam int TRAFFIC_SPARSE_WALKS  = 5;
 
   function automatic logic [127:0] ipv4_junk(logic [31:0] low);
     if (chance(50))
@@ -1336,12 +1366,18 @@ module mgt_tb;
     group_entry g;
     int candidates [$];
     int roll;
+    int kind;
+
+    // One walk among first-bucket lookups, which seldom meets another
+    kind = traffic_kind;
+    if (kind == TRAFFIC_SPARSE_WALKS)
+      kind = chance(2) ? TRAFFIC_LONG_WALKS : TRAFFIC_FIRST_BUCKET;
 
     roll = $urandom_range(99, 0);
     if (population.size() == 0 || roll < 8) begin
       r = random_miss();
     end else begin
-      case (traffic_kind)
+      case (kind)
         TRAFFIC_FIRST_BUCKET:
           foreach (population[i])
             if (usable_first_bucket(population[i]))
@@ -1363,7 +1399,7 @@ module mgt_tb;
         r = random_miss();
       end else begin
         g = population[candidates[$urandom_range(candidates.size() - 1, 0)]];
-        case (traffic_kind)
+        case (kind)
           TRAFFIC_FIRST_BUCKET:  r = request_for(g, g.chain.size() == 0 ? 0 : 1);
           TRAFFIC_SECOND_BUCKET: r = request_for(g, 2);
           TRAFFIC_LONG_WALKS: begin
@@ -1807,6 +1843,20 @@ module mgt_tb;
     run_traffic(300, TRAFFIC_FIRST_BUCKET);
     clean_phase = 1'b0;
     ready_watch = 1'b0;
+
+    // Walks take 7 + 6 (k - 1) cycles, or more by the slots taken from them
+    clean_phase = 1'b1;
+    exact_walk_latencies = 0;
+    run_traffic(6000, TRAFFIC_SPARSE_WALKS);
+    write_ok(ADDR_WALK_LIMIT, 32'd40);
+    run_traffic(1000, TRAFFIC_SPARSE_WALKS);
+    write_ok(ADDR_WALK_LIMIT, 32'd16);
+    run_traffic(200, TRAFFIC_SECOND_BUCKET);
+    run_traffic(200, TRAFFIC_LONG_WALKS);
+    clean_phase = 1'b0;
+    if (exact_walk_latencies < 40)
+      fail($sformatf("only %0d walks were timed with nothing contending", exact_walk_latencies));
+    $display("walks timed with nothing contending: %0d", exact_walk_latencies);
 
     // Flood and multicast routers
     set_config('0, 1'b1, 8'd16);
@@ -2277,7 +2327,115 @@ module mgt_tb;
     check_all_registers();
     read_entry_and_check(population[0].way, population[0].index);
 
+    // Outputs fall at a clock edge, whatever the offset of rst_n within the cycle
+    forget_population();
+    foreach (reset_offsets_ns[i])
+      core_reset_inside_cycle(reset_offsets_ns[i]);
+    build_population(3, 2);
+    run_traffic(100, TRAFFIC_MIXED);
+
     test_mode_reset();
+  endtask
+
+  // EDGE-ALIGNED OUTPUTS
+  real edge_points [7] = '{0.05, 0.1, 0.3, 0.5, 0.7, 0.9, 0.995};
+  real reset_offsets_ns [4] = '{0.05, 0.3, 0.5, 0.9};
+
+  function automatic logic [65:0] core_outputs();
+    return {req_ready, res_valid, res_tag, res_mask, res_flags};
+  endfunction
+
+  function automatic logic [33:0] apb_outputs();
+    return {apb_pready, apb_pslverr, apb_prdata};
+  endfunction
+
+  // Each cycle's outputs just after its edge, compared at points up to just before the next edge
+  task automatic watch_core_outputs(int cycles);
+    realtime edge_time;
+    logic [65:0] held;
+    repeat (cycles) begin
+      @(posedge clk);
+      edge_time = $realtime;
+      #(0.001);
+      held = core_outputs();
+      foreach (edge_points[i]) begin
+        #(edge_time + edge_points[i] * clk_period_ns - $realtime);
+        if (core_outputs() !== held)
+          fail($sformatf("core outputs changed %0.3f ns after a clk edge, from %017h to %017h (rst_n %0b)",
+                         $realtime - edge_time, held, core_outputs(), rst_n));
+      end
+    end
+  endtask
+
+  task automatic watch_apb_outputs(int cycles);
+    realtime edge_time;
+    logic [33:0] held;
+    repeat (cycles) begin
+      @(posedge apb_clk);
+      edge_time = $realtime;
+      #(0.001);
+      held = apb_outputs();
+      foreach (edge_points[i]) begin
+        #(edge_time + edge_points[i] * apb_period_ns - $realtime);
+        if (apb_outputs() !== held)
+          fail($sformatf("APB outputs changed %0.3f ns after an apb_clk edge, from %09h to %09h (apb_rst_n %0b)",
+                         $realtime - edge_time, held, apb_outputs(), apb_rst_n));
+      end
+    end
+  endtask
+
+  // rst_n falls inside a cycle that begins with req_ready and res_valid high
+  task automatic core_reset_inside_cycle(real offset_ns);
+    longint start;
+    res_ready_percent = 100;
+    gap_percent = 0;
+    send_requests(100000, TRAFFIC_MIXED);
+    repeat (30) @(posedge clk);
+    fork
+      watch_core_outputs(24);
+      begin
+        start = cycle;
+        do begin
+          @(posedge clk);
+          #(0.001);
+        end while (!(req_valid && req_ready && res_valid) && cycle - start < 16);
+        if (!(req_valid && req_ready && res_valid))
+          fail("no cycle with a request and a result offered before the core reset");
+        #(offset_ns - 0.001);
+        rst_n = 1'b0;
+        repeat (5) @(posedge clk);
+        #(offset_ns);
+        rst_n = 1'b1;
+      end
+    join
+    wait_core_ready();
+    traffic_left = 0;
+    wait_idle();
+  endtask
+
+  // apb_rst_n falls inside the cycle in which apb_pready is high
+  task automatic apb_reset_inside_cycle(real offset_ns);
+    apb_outcome_t outcome;
+    int waited;
+    fork
+      apb_transfer(1'b0, ADDR_ID, 32'h0, 4'h0, outcome);
+      watch_apb_outputs(16);
+      begin
+        waited = 0;
+        do begin
+          @(posedge apb_clk);
+          #(0.001);
+          waited++;
+        end while (!apb_pready && waited < 12);
+        if (!apb_pready)
+          fail("APB read of ID not ended before the APB reset");
+        #(offset_ns - 0.001);
+        apb_rst_n = 1'b0;
+        #(3.0 * apb_period_ns);
+        apb_rst_n = 1'b1;
+      end
+    join
+    wait_both_ready();
   endtask
 
   // Test mode bypasses the reset synchronizer, so the reset acts at the first edge. test_mode is
@@ -2395,6 +2553,8 @@ module mgt_tb;
     check_register(ADDR_MROUTER0);
   endtask
 
+  real apb_reset_offsets_ns [6] = '{0.05, 0.3, 0.5, 0.9, 4.0, 7.9};
+
   task automatic test_apb_reset();
     logic [11:0] targets [3];
     logic [31:0] status;
@@ -2424,6 +2584,10 @@ module mgt_tb;
     for (int round = 0; round < 6; round++)
       restage_after_apb_reset(round, busy_seen);
     $display("entry writes still in progress after the APB reset: %0d of 6", busy_seen);
+
+    // apb_pready falls at an apb_clk edge, whatever the offset of apb_rst_n within the cycle
+    foreach (apb_reset_offsets_ns[i])
+      apb_reset_inside_cycle(apb_reset_offsets_ns[i]);
 
     traffic_left = 0;
     wait_idle(100000);
@@ -2826,6 +2990,7 @@ module mgt_tb;
     first_bucket_hits = 0;
     max_first_bucket_hit_latency = 0;
     max_uncontended_hit_latency = 0;
+    exact_walk_latencies = 0;
     walk_contexts = 0;
     apb_cycle = 0;
     apb_reset_edges = 0;

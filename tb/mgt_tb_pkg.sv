@@ -324,6 +324,8 @@ package mgt_tb_pkg;
     bit        first_bucket;   // every candidate reads only the first bucket
     bit        clean;          // latency must be exactly 7
     bit        walks;          // some candidate reads a further bucket
+    bit        timed;          // req_valid and res_ready high over the whole flight
+    int        ready_lows;     // cycles with req_ready low during the flight
 
     function void add(expected_t e);
       foreach (candidates[i])
