@@ -25,17 +25,17 @@ width to 0.432 um, where sites and M5 tracks meet.
    * - Quantity
      - Value
    * - Cell area after synthesis
-     - 4,937 um2
+     - 4,952 um2
    * - Scan growth (DFFHQNx1 to SDFHx1)
-     - 565 um2
+     - 571 um2
    * - Macro area (LEF)
      - 18,242 um2
    * - Core area at 52%
-     - 45,662 um2
+     - 45,702 um2
    * - Core
-     - 450.144 x 101.520 um
+     - 450.576 x 101.520 um
    * - Die (2.16 um margin)
-     - 454.464 x 105.840 um
+     - 454.896 x 105.840 um
 
 The outline is recomputed from each synthesis until the RTL is frozen. After that
 the generator is given the frozen width and height.
@@ -71,7 +71,7 @@ its neighbour.
 Channels
 --------
 
-The width that the macros leave (232 um) is shared out by weight. A channel holds
+The width that the macros leave (233 um) is shared out by weight. A channel holds
 the logic of the macros that face it, and the weights follow the flops and macro
 pins that each channel takes in the first synthesis. No channel is narrower than
 16 um, so that each of its rows keeps a tap.
@@ -101,7 +101,7 @@ pins that each channel takes in the first synthesis. No channel is narrower than
      - 1,297
    * - Walk
      - 4.7
-     - 109.3
+     - 109.5
      - Walk contexts, source compare, merge, result buffer
      - 4,142
 
@@ -325,6 +325,32 @@ inside the macros, which their abstract does not show, and the feed model, which
 depends on the bump contacts that the integration notes describe. The sign-off
 drop check, with the chip's bumps as feed points, is the measurement.
 
+The sign-off drop check feeds each rail where the chip's bumps land on the
+block. We model a square grid of 16 um pads at a pitch of 50 um for each rail,
+two rows along the strip centred on the block, with the VSS grid shifted by half
+a pitch along the strip from the VDD grid. A pad contacts every M9 strap of its
+net that lies under it, and each such strap is fed at five points spread over
+the pad's height. ``scripts/power_sources.py`` reads the straps from the
+database and prints the feed points for the ``[power]`` table of the sign-off
+configuration. The bump plan of the chip must give each rail at least this
+density over the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - Straps under a pad
+     - Feed points
+   * - VDD
+     - 18
+     - 1 or 2
+     - 140
+   * - VSS
+     - 18
+     - 1 or 2
+     - 130
+
 Clock tree
 ----------
 
@@ -360,8 +386,8 @@ two more pins than DFFHQN. The scan enable goes to every SE pin. After global
 placement the flops are stitched by location into 32 chains.
 
 - Chain 0 takes the 80 ``apb_clk`` flops.
-- The 7,667 ``clk`` flops are sorted along the strip and cut into 31 slabs of
-  247 or 248 flops, one a chain, against a limit of 500, so that every chain
+- The 7,745 ``clk`` flops are sorted along the strip and cut into 31 slabs of
+  249 or 250 flops, one a chain, against a limit of 500, so that every chain
   stays local.
 - Inside a slab the flops behind each clock gate, and the free ones, form runs
   that follow each other by their mean position, and each run is walked in

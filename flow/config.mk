@@ -73,6 +73,16 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
+# DETAILED ROUTE
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
+# The kit has no antenna rules and no diode cell, so a repair round after routing
+# would only cost another routing pass.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# FINAL
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/post_final_report.tcl
+
 # REPORTS
 # The stage metrics take minutes a stage at this size, so flow/report_stage.tcl reports instead.
 export SKIP_REPORT_METRICS = 1

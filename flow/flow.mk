@@ -47,8 +47,15 @@ CTS_INPUTS = $(FLOW_STAMPS)/place \
   $(FLOW_PROJECT)/flow/post_cts.tcl
 GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts \
   $(FLOW_PROJECT)/flow/config.mk@ROUTING,REPAIR
+ROUTE_INPUTS = $(FLOW_STAMPS)/global_route \
+  $(FLOW_PROJECT)/flow/config.mk@DETAILED\ ROUTE \
+  $(FLOW_PROJECT)/flow/pre_detail_route.tcl
+FINAL_INPUTS = $(FLOW_STAMPS)/route \
+  $(FLOW_PROJECT)/flow/config.mk@FINAL \
+  $(FLOW_PROJECT)/flow/pre_final_report.tcl \
+  $(FLOW_PROJECT)/flow/post_final_report.tcl
 
-.PHONY: synth floorplan global-place place cts global-route flow-check
+.PHONY: synth floorplan global-place place cts global-route route final clock-report flow-check
 
 # SYNTHESIS
 synth:
@@ -110,14 +117,46 @@ global-route: cts
 	  $(STAMP) write $(FLOW_STAMPS)/global_route $(GLOBAL_ROUTE_INPUTS); \
 	fi
 
+# DETAILED ROUTE AND FINAL STAGE
+route: global-route
+	@if $(STAMP) check $(FLOW_STAMPS)/route $(ROUTE_INPUTS) && test -f $(FLOW_RESULTS)/5_route.odb; then \
+	  echo "route: up to date"; \
+	else \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  $(STAMP) write $(FLOW_STAMPS)/route $(ROUTE_INPUTS); \
+	fi
+
+final: route
+	@if $(STAMP) check $(FLOW_STAMPS)/final $(FINAL_INPUTS) && test -f $(FLOW_RESULTS)/6_final.odb \
+	    && test -f $(FLOW_RESULTS)/6_final.gds; then \
+	  echo "final: up to date"; \
+	else \
+	  $(ORFS) do-finish && \
+	  $(ORFS) do-gds && \
+	  $(STAMP) write $(FLOW_STAMPS)/final $(FINAL_INPUTS); \
+	fi
+
 # STAGE REPORTS
 # make -f flow/flow.mk report-3_place, report-4_cts and so on.
 report-%:
 	cd $(FLOW_PROJECT) && FLOW_RESULTS=$(FLOW_RESULTS) FLOW_HOME=$(FLOW_HOME) \
 	  FLOW_STAGE=$* FLOW_SDC_NAME=$(if $(filter 3_%,$*),3_place.sdc,$*.sdc) \
 	  $(if $(filter 3_% 2_%,$*),,FLOW_CLOCK_WIRES=M5) \
+	  $(if $(filter 6_final,$*),FLOW_SPEF=$(FLOW_RESULTS)/6_final.spef) \
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) \
 	  -log $(FLOW_REPORTS)/$*_timing.rpt -exit flow/report_stage.tcl
+
+# CLOCK REPORT
+# Insertion delay and skew at each corner in a session of its own. The fast corner
+# fails where an SRAM clock leads the registers by less than 35 ps.
+CLOCK_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
+
+clock-report:
+	cd $(FLOW_PROJECT) && for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_SPEF=$(basename $(CLOCK_DATABASE)).spef \
+	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -log $(FLOW_REPORTS)/clock_$$corner.rpt -exit scripts/clock_report.tcl || exit 1; \
+	done
 
 # CI CHECK
 # The globally placed design must be fully constrained, with legal macros and every

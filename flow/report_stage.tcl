@@ -16,11 +16,18 @@ foreach corner {slow fast} process {SS FF} {
 }
 read_db $results/$stage.odb
 read_sdc $results/$::env(FLOW_SDC_NAME)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-if {[info exists ::env(FLOW_CLOCK_WIRES)]} {
-  set_wire_rc -clock -layer $::env(FLOW_CLOCK_WIRES)
+# The routed design has extracted parasitics, the earlier stages an estimate.
+if {[info exists ::env(FLOW_SPEF)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(FLOW_SPEF)
+  }
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  if {[info exists ::env(FLOW_CLOCK_WIRES)]} {
+    set_wire_rc -clock -layer $::env(FLOW_CLOCK_WIRES)
+  }
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
 
 # SLACK
 puts "STAGE $stage"

@@ -38,6 +38,282 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # POWER
 [power]
 workload = "test=workload"
+# Feed points of the chip's bumps, 16 um pads on a 50 um grid for each rail, on the
+# M9 straps under each pad. Written by scripts/power_sources.py from the database.
+sources.VDD = [
+  ["M9", 10.260, 19.920],
+  ["M9", 10.260, 23.920],
+  ["M9", 10.260, 27.920],
+  ["M9", 10.260, 31.920],
+  ["M9", 10.260, 35.920],
+  ["M9", 21.060, 19.920],
+  ["M9", 21.060, 23.920],
+  ["M9", 21.060, 27.920],
+  ["M9", 21.060, 31.920],
+  ["M9", 21.060, 35.920],
+  ["M9", 64.260, 19.920],
+  ["M9", 64.260, 23.920],
+  ["M9", 64.260, 27.920],
+  ["M9", 64.260, 31.920],
+  ["M9", 64.260, 35.920],
+  ["M9", 107.460, 19.920],
+  ["M9", 107.460, 23.920],
+  ["M9", 107.460, 27.920],
+  ["M9", 107.460, 31.920],
+  ["M9", 107.460, 35.920],
+  ["M9", 118.260, 19.920],
+  ["M9", 118.260, 23.920],
+  ["M9", 118.260, 27.920],
+  ["M9", 118.260, 31.920],
+  ["M9", 118.260, 35.920],
+  ["M9", 161.460, 19.920],
+  ["M9", 161.460, 23.920],
+  ["M9", 161.460, 27.920],
+  ["M9", 161.460, 31.920],
+  ["M9", 161.460, 35.920],
+  ["M9", 172.260, 19.920],
+  ["M9", 172.260, 23.920],
+  ["M9", 172.260, 27.920],
+  ["M9", 172.260, 31.920],
+  ["M9", 172.260, 35.920],
+  ["M9", 215.460, 19.920],
+  ["M9", 215.460, 23.920],
+  ["M9", 215.460, 27.920],
+  ["M9", 215.460, 31.920],
+  ["M9", 215.460, 35.920],
+  ["M9", 258.660, 19.920],
+  ["M9", 258.660, 23.920],
+  ["M9", 258.660, 27.920],
+  ["M9", 258.660, 31.920],
+  ["M9", 258.660, 35.920],
+  ["M9", 269.460, 19.920],
+  ["M9", 269.460, 23.920],
+  ["M9", 269.460, 27.920],
+  ["M9", 269.460, 31.920],
+  ["M9", 269.460, 35.920],
+  ["M9", 312.660, 19.920],
+  ["M9", 312.660, 23.920],
+  ["M9", 312.660, 27.920],
+  ["M9", 312.660, 31.920],
+  ["M9", 312.660, 35.920],
+  ["M9", 366.660, 19.920],
+  ["M9", 366.660, 23.920],
+  ["M9", 366.660, 27.920],
+  ["M9", 366.660, 31.920],
+  ["M9", 366.660, 35.920],
+  ["M9", 409.860, 19.920],
+  ["M9", 409.860, 23.920],
+  ["M9", 409.860, 27.920],
+  ["M9", 409.860, 31.920],
+  ["M9", 409.860, 35.920],
+  ["M9", 420.660, 19.920],
+  ["M9", 420.660, 23.920],
+  ["M9", 420.660, 27.920],
+  ["M9", 420.660, 31.920],
+  ["M9", 420.660, 35.920],
+  ["M9", 10.260, 69.920],
+  ["M9", 10.260, 73.920],
+  ["M9", 10.260, 77.920],
+  ["M9", 10.260, 81.920],
+  ["M9", 10.260, 85.920],
+  ["M9", 21.060, 69.920],
+  ["M9", 21.060, 73.920],
+  ["M9", 21.060, 77.920],
+  ["M9", 21.060, 81.920],
+  ["M9", 21.060, 85.920],
+  ["M9", 64.260, 69.920],
+  ["M9", 64.260, 73.920],
+  ["M9", 64.260, 77.920],
+  ["M9", 64.260, 81.920],
+  ["M9", 64.260, 85.920],
+  ["M9", 107.460, 69.920],
+  ["M9", 107.460, 73.920],
+  ["M9", 107.460, 77.920],
+  ["M9", 107.460, 81.920],
+  ["M9", 107.460, 85.920],
+  ["M9", 118.260, 69.920],
+  ["M9", 118.260, 73.920],
+  ["M9", 118.260, 77.920],
+  ["M9", 118.260, 81.920],
+  ["M9", 118.260, 85.920],
+  ["M9", 161.460, 69.920],
+  ["M9", 161.460, 73.920],
+  ["M9", 161.460, 77.920],
+  ["M9", 161.460, 81.920],
+  ["M9", 161.460, 85.920],
+  ["M9", 172.260, 69.920],
+  ["M9", 172.260, 73.920],
+  ["M9", 172.260, 77.920],
+  ["M9", 172.260, 81.920],
+  ["M9", 172.260, 85.920],
+  ["M9", 215.460, 69.920],
+  ["M9", 215.460, 73.920],
+  ["M9", 215.460, 77.920],
+  ["M9", 215.460, 81.920],
+  ["M9", 215.460, 85.920],
+  ["M9", 258.660, 69.920],
+  ["M9", 258.660, 73.920],
+  ["M9", 258.660, 77.920],
+  ["M9", 258.660, 81.920],
+  ["M9", 258.660, 85.920],
+  ["M9", 269.460, 69.920],
+  ["M9", 269.460, 73.920],
+  ["M9", 269.460, 77.920],
+  ["M9", 269.460, 81.920],
+  ["M9", 269.460, 85.920],
+  ["M9", 312.660, 69.920],
+  ["M9", 312.660, 73.920],
+  ["M9", 312.660, 77.920],
+  ["M9", 312.660, 81.920],
+  ["M9", 312.660, 85.920],
+  ["M9", 366.660, 69.920],
+  ["M9", 366.660, 73.920],
+  ["M9", 366.660, 77.920],
+  ["M9", 366.660, 81.920],
+  ["M9", 366.660, 85.920],
+  ["M9", 409.860, 69.920],
+  ["M9", 409.860, 73.920],
+  ["M9", 409.860, 77.920],
+  ["M9", 409.860, 81.920],
+  ["M9", 409.860, 85.920],
+  ["M9", 420.660, 69.920],
+  ["M9", 420.660, 73.920],
+  ["M9", 420.660, 77.920],
+  ["M9", 420.660, 81.920],
+  ["M9", 420.660, 85.920],
+]
+sources.VSS = [
+  ["M9", 37.260, 19.920],
+  ["M9", 37.260, 23.920],
+  ["M9", 37.260, 27.920],
+  ["M9", 37.260, 31.920],
+  ["M9", 37.260, 35.920],
+  ["M9", 91.260, 19.920],
+  ["M9", 91.260, 23.920],
+  ["M9", 91.260, 27.920],
+  ["M9", 91.260, 31.920],
+  ["M9", 91.260, 35.920],
+  ["M9", 134.460, 19.920],
+  ["M9", 134.460, 23.920],
+  ["M9", 134.460, 27.920],
+  ["M9", 134.460, 31.920],
+  ["M9", 134.460, 35.920],
+  ["M9", 145.260, 19.920],
+  ["M9", 145.260, 23.920],
+  ["M9", 145.260, 27.920],
+  ["M9", 145.260, 31.920],
+  ["M9", 145.260, 35.920],
+  ["M9", 188.460, 19.920],
+  ["M9", 188.460, 23.920],
+  ["M9", 188.460, 27.920],
+  ["M9", 188.460, 31.920],
+  ["M9", 188.460, 35.920],
+  ["M9", 242.460, 19.920],
+  ["M9", 242.460, 23.920],
+  ["M9", 242.460, 27.920],
+  ["M9", 242.460, 31.920],
+  ["M9", 242.460, 35.920],
+  ["M9", 285.660, 19.920],
+  ["M9", 285.660, 23.920],
+  ["M9", 285.660, 27.920],
+  ["M9", 285.660, 31.920],
+  ["M9", 285.660, 35.920],
+  ["M9", 296.460, 19.920],
+  ["M9", 296.460, 23.920],
+  ["M9", 296.460, 27.920],
+  ["M9", 296.460, 31.920],
+  ["M9", 296.460, 35.920],
+  ["M9", 339.660, 19.920],
+  ["M9", 339.660, 23.920],
+  ["M9", 339.660, 27.920],
+  ["M9", 339.660, 31.920],
+  ["M9", 339.660, 35.920],
+  ["M9", 382.860, 19.920],
+  ["M9", 382.860, 23.920],
+  ["M9", 382.860, 27.920],
+  ["M9", 382.860, 31.920],
+  ["M9", 382.860, 35.920],
+  ["M9", 393.660, 19.920],
+  ["M9", 393.660, 23.920],
+  ["M9", 393.660, 27.920],
+  ["M9", 393.660, 31.920],
+  ["M9", 393.660, 35.920],
+  ["M9", 436.860, 19.920],
+  ["M9", 436.860, 23.920],
+  ["M9", 436.860, 27.920],
+  ["M9", 436.860, 31.920],
+  ["M9", 436.860, 35.920],
+  ["M9", 447.660, 19.920],
+  ["M9", 447.660, 23.920],
+  ["M9", 447.660, 27.920],
+  ["M9", 447.660, 31.920],
+  ["M9", 447.660, 35.920],
+  ["M9", 37.260, 69.920],
+  ["M9", 37.260, 73.920],
+  ["M9", 37.260, 77.920],
+  ["M9", 37.260, 81.920],
+  ["M9", 37.260, 85.920],
+  ["M9", 91.260, 69.920],
+  ["M9", 91.260, 73.920],
+  ["M9", 91.260, 77.920],
+  ["M9", 91.260, 81.920],
+  ["M9", 91.260, 85.920],
+  ["M9", 134.460, 69.920],
+  ["M9", 134.460, 73.920],
+  ["M9", 134.460, 77.920],
+  ["M9", 134.460, 81.920],
+  ["M9", 134.460, 85.920],
+  ["M9", 145.260, 69.920],
+  ["M9", 145.260, 73.920],
+  ["M9", 145.260, 77.920],
+  ["M9", 145.260, 81.920],
+  ["M9", 145.260, 85.920],
+  ["M9", 188.460, 69.920],
+  ["M9", 188.460, 73.920],
+  ["M9", 188.460, 77.920],
+  ["M9", 188.460, 81.920],
+  ["M9", 188.460, 85.920],
+  ["M9", 242.460, 69.920],
+  ["M9", 242.460, 73.920],
+  ["M9", 242.460, 77.920],
+  ["M9", 242.460, 81.920],
+  ["M9", 242.460, 85.920],
+  ["M9", 285.660, 69.920],
+  ["M9", 285.660, 73.920],
+  ["M9", 285.660, 77.920],
+  ["M9", 285.660, 81.920],
+  ["M9", 285.660, 85.920],
+  ["M9", 296.460, 69.920],
+  ["M9", 296.460, 73.920],
+  ["M9", 296.460, 77.920],
+  ["M9", 296.460, 81.920],
+  ["M9", 296.460, 85.920],
+  ["M9", 339.660, 69.920],
+  ["M9", 339.660, 73.920],
+  ["M9", 339.660, 77.920],
+  ["M9", 339.660, 81.920],
+  ["M9", 339.660, 85.920],
+  ["M9", 382.860, 69.920],
+  ["M9", 382.860, 73.920],
+  ["M9", 382.860, 77.920],
+  ["M9", 382.860, 81.920],
+  ["M9", 382.860, 85.920],
+  ["M9", 393.660, 69.920],
+  ["M9", 393.660, 73.920],
+  ["M9", 393.660, 77.920],
+  ["M9", 393.660, 81.920],
+  ["M9", 393.660, 85.920],
+  ["M9", 436.860, 69.920],
+  ["M9", 436.860, 73.920],
+  ["M9", 436.860, 77.920],
+  ["M9", 436.860, 81.920],
+  ["M9", 436.860, 85.920],
+  ["M9", 447.660, 69.920],
+  ["M9", 447.660, 73.920],
+  ["M9", 447.660, 77.920],
+  ["M9", 447.660, 81.920],
+  ["M9", 447.660, 85.920],
+]
 
 # PORTS BEYOND THE LOCKED BUDGETS
 # Scan ports are timed in functional mode only because their chain ends are real

@@ -10,24 +10,36 @@ raised to 1.0 GHz by timing ECO on the frozen database.
 
 ![placed layout](doc/images/placed.png)
 
+The placed block: 454 x 106 um, the 14 macros in one row along the south
+edge, request pins on the north edge and result pins on the south edge.
+
 ## Status
 
-The block is not signed off. The RTL, testbench, reference model, constraints
-and the flow through detailed placement are in place. Clock tree, routing, GDS
-and the whole sign-off run are open. Figures come from the runs named in
-`runs/`.
+The block is not signed off. The specification, RTL, testbench, reference
+model, constraints and the flow through global route are in place, and the
+bench passes with full coverage and its mutant draw. Detailed routing, GDS and
+the whole sign-off run are open, so the timing figures below are from the flow
+before extraction. Function figures come from commit 6abfca4, and flow figures
+from the run of commit a4da313 recorded in `runs/`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Where from |
 |---|---|---|---|
-| Core clock, base revision | 960 MHz | open | |
+| Core clock, base revision | 960 MHz | placement WNS -7.9 ps with ideal clocks, global route open | flow, `runs/` |
 | Core clock, ECO revision | 1.0 GHz | open | |
-| Sustained first-bucket lookups | at least 996 per 1,000 cycles | open | |
-| First-bucket latency | at most 9 cycles | open | |
-| Cells | about 50,000 | open | |
-| SLVT share of cells | at most 35% | open | |
-| Starting utilization | 52% | open | |
+| Sustained first-bucket lookups | at least 996 per 1,000 cycles | 996 | bench run `test=workload` |
+| First-bucket latency | at most 9 cycles | 7 (8 behind a maintenance slot) | bench run `test=workload` |
+| Cells | about 50,000 | 37,107 at synthesis, 45,094 after global route at 8 contexts | `runs/synth_size.rst`, `runs/grt_first.rst` |
+| SLVT share of cells | at most 35% | 7.9% after global route | `runs/grt_first.rst` |
+| Starting utilization | 52% | 51.98% | `scripts/check_floorplan.py` |
 | Static IR drop per rail | at most 3% | open | |
-| Scan chain length | at most 500 flops | open | |
+| Scan chain length | at most 500 flops | longest 250 of 32 chains | flow chain report |
+| Coverage of lines and branches | 90% | 100% and 100% | `signoff --only coverage` |
+
+The walk-context file has 8 entries, the smallest accepted count, because the
+pipeline cannot hold more than 8 lookups in their walks at once
+(`runs/synth_size.rst`). The block is therefore smaller than the planned
+50,000 cells. It is one flat level, so flat timing across a hierarchy does not
+apply.
 
 ## Layout of the repository
 
