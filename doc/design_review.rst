@@ -112,8 +112,9 @@ cases marked S. The plan and the interface specification carry every fix below.
      - Both reset pins are synchronized on assertion as well as release, and
        ``req_ready`` and ``res_valid`` are gated by the synchronizer's output
        flop.
-     - Bench runs ``test=core_reset``, ``test=apb_reset`` and
-       ``test=crossing_resets``
+     - Bench runs ``test=core_reset`` and ``test=apb_reset``, which drop each
+       reset at several offsets inside a cycle and check that no output
+       changes before the next edge of its clock, and ``test=crossing_resets``
    * - S2
      - An APB reset during a CPU ENTRY_WRITE leaves the command in the engine.
        Software restages another entry, and the engine writes a mix of the two.

@@ -38,6 +38,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # POWER
 [power]
 workload = "test=workload"
+# Power over the measured windows of sustained lookups, as the workload prints them
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 # Feed points of the chip's bumps, 16 um pads on a 50 um grid for each rail, on the
 # M9 straps under each pad. Written by scripts/power_sources.py from the database.
 sources.VDD = [
