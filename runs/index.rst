@@ -63,3 +63,7 @@ clock tree is with ideal clocks. Area counts cells, taps and macros.
      - 0
      -
      - 24,848
+
+Function checks:
+
+- :doc:`bench_first`: bench, coverage and two mutant draws at 8 contexts.
