@@ -378,7 +378,7 @@ reason = "address, data and response words are held stable while the request or 
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "apb_rst_n", "u_apb.*"]
+from = ["rst_n", "apb_rst_n"]
 modes = ["shift"]
 reason = "in scan shift test_mode bypasses the reset synchronizers and both clocks come from one tester"
 
