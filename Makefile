@@ -23,8 +23,13 @@ early: global-place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 # SIGN-OFF
-signoff: place
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+# Every check runs, and the target fails at the end if any of them failed.
+signoff: final
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || failed=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_DATABASE=$(FLOW_RESULTS)/6_final.odb || failed=1; \
+	$(MAKE) --no-print-directory clock-report || failed=1; \
+	exit $$failed
 
 # OWN CHECKS
 # Placed database until the route lands; the final database replaces it then.

@@ -44,7 +44,8 @@ Macro row
 ---------
 
 Every macro is 84 um tall except the mode/head macros, which are 42 um tall and
-stand in pairs. An 84 um macro leaves no room for logic beside it in a core of
+stand in pairs, 0.48 um (10 M4 tracks) apart. Abutted, the lowest read pin of
+the upper macro breaks M4 spacing to the blockage of the lower one. An 84 um macro leaves no room for logic beside it in a core of
 104 um, so all 14 stand in one row flush with the south core edge. Their pins are
 all on one vertical edge on M4, so each macro turns that edge to the channel that
 it serves (R0 faces west, MY faces east), and the other edges meet back to back.
@@ -286,7 +287,10 @@ and leave them without a stack, so each M8 strap is only 0.32 um wide and is
 centred on a rail of its own net, which leaves the neighbouring rails 0.27 um away
 free for their stacks. The pdngen tool tries to repair such narrow straps as
 channels and fails, so ``flow/pdn.tcl`` draws the M8 straps itself and lets
-pdngen add only their vias to M9. Vias between M8 and M9 have a cut pitch of
+pdngen add only their vias to M9. The stacks from M9 down to the macros' M4
+straps are built before that, so the M8 straps stop 1 um beside each macro. An
+M8 strap across a macro would cross the stacks of the other net and short the
+two rails. Vias between M8 and M9 have a cut pitch of
 0.114 um, since the default arrays break the via spacing rule.
 
 The pitch is derived from the current. The block draws 110 to 130 mW at the
@@ -351,6 +355,12 @@ density over the block.
      - 1 or 2
      - 130
 
+The first sign-off measured 17.8 mV (2.55%) on VDD and 14.2 mV (2.03%) on VSS
+with these feed points, at the workload's 88 mW at the typical corner. The
+worst VDD point is a clock buffer in the select channel, between the two rows
+of bumps. That is more than the estimate above, and it leaves less than half a
+point of the 3% for the 1.0 GHz revision.
+
 Clock tree
 ----------
 
@@ -376,6 +386,40 @@ slack that they keep. The taps and their lead are written to
 After the tree the SDC is read again with ``clock_tree_built`` set, so that port
 delays count from the mean clock arrival at the registers, and timing is repaired
 only then.
+
+In the first routed tree two taps on a net of the second level, whose driver
+lies far from the macros, came out about 50 ps later than estimated, and those
+SRAMs then lagged the registers at FF. Choosing taps only among nets whose driver
+lies within 60 um of the macro did not help, because near some macros no such net
+arrives early enough, and the tap choice is still open.
+
+``make clock-report`` measures the tree on the final database with the extracted
+SPEF, one session for each corner. It prints the insertion delay (midway between
+early and late arrival) and the skew of all register leaves, of the port
+registers and of the SRAM clock pins, and the lead of each SRAM's late arrival
+over the mean register arrival. It fails where an SRAM leads by less than 35 ps
+at FF. On the first routed design the registers had a mean insertion delay of
+424 ps at SS and 273 ps at FF, with 106 and 90 ps of skew, and the port
+registers lay within 57 ps of each other.
+
+Routing and the final stage
+---------------------------
+
+Before detailed routing every free site is filled with filler and decap cells,
+so that the router sees the M1 shapes inside the decap cells. The kit has no
+antenna rules and no diode cell, so the repair round after routing is skipped.
+The final stage extracts the layout with the platform's rules and reports timing
+after reading the SPEF for each corner. The platform gives M8 and M9 no
+resistance, so the final stage gives them the extraction rules' 8.4 and
+8.9 ohm/um before its drop analysis. ``make final`` writes ``6_final.odb``, ``6_final.v``, ``6_final.spef``
+and ``6_final.gds``. ``make layout-image`` draws ``doc/images/layout.png``
+from the final GDS with KLayout.
+
+The first route took 59 minutes on 8 threads and 30 GB, with 606 mm of wire and
+526,000 vias. M3 carries the most wire (188 mm), then M6 (131 mm), and M7 only
+5 mm. With extracted parasitics setup lost about 33 ps against the global-route
+estimate and hold about 20 ps, so timing repair keeps 30 ps of hold margin and
+repair of the design 20% on slew and load.
 
 Scan
 ----
@@ -420,8 +464,13 @@ on M1 to M7, and 32 chains of at most 500 flops, chain 0 on ``apb_clk``, each
 ending on a flop that drives its scan output and never on a synchronizer's first
 stage.
 
-Both checks were seen to fail on a bad input. A copy of the SDC with
+The clock report (``make clock-report``) is the check of the SRAM taps on the
+routed design.
+
+All three checks were seen to fail on a bad input. A copy of the SDC with
 ``req_ipv6`` misspelt failed ``check_placed.tcl`` on the unmatched name and the
 undelayed port, and a copy of the flow settings with M8 as the top routing layer
 and a wider halo failed ``check_floorplan.py`` on the layer, the keep-out rows and
-the cells inside the wider keep-out.
+the cells inside the wider keep-out. A copy of a database with one SRAM clock pin
+moved onto a register leaf net failed the clock report with that pin 205 ps
+behind the registers at FF.

@@ -66,7 +66,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -bu
 # Setup is repaired to 60 ps beyond the 960 MHz clock, the part of the 1.0 GHz
 # raise that the timing ECO must not have to find.
 export SETUP_SLACK_MARGIN = 60
-export HOLD_SLACK_MARGIN = 10
+# Extracted parasitics took about 20 ps of hold from paths that repair with the
+# global-route estimate had left at 10 ps, and put 128 pins up to 12% over the
+# 320 ps slew limit, so hold, slew and load are repaired with room for that.
+export HOLD_SLACK_MARGIN = 30
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -14,6 +14,9 @@ HEIGHT_GRID = 2.16           # rows and M4 tracks line up every 2.16 um
 WIDTH_GRID = 0.432           # sites and M5 tracks line up every 0.432 um
 MINIMUM_CHANNEL = 16.0
 MACRO_HEIGHT = 84.0
+# Stacked macros stand 10 M4 tracks apart. Abutted, the lowest read pin of the upper
+# macro broke M4 spacing to the lower macro's blockage in detailed routing.
+STACK_GAP = 0.48
 
 # TRACKS (pitch and offset from the die origin)
 M4_PITCH, M4_OFFSET = 0.048, 0.012
@@ -157,7 +160,7 @@ def plan(cell_area, lef_dir, core_width=None, core_height=None):
             _, height = lef_size(lef_dir, master)
             macros.append({"master": master, "pattern": pattern, "orientation": orientation,
                            "x": round(left, 3), "y": round(bottom, 3), "width": width, "height": height})
-            bottom += height
+            bottom += height + STACK_GAP
         # Channels are measured from the edges that the macros really take.
         for name, span in channels.items():
             if abs(span[1] - x) < 1e-9:

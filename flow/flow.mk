@@ -55,7 +55,7 @@ FINAL_INPUTS = $(FLOW_STAMPS)/route \
   $(FLOW_PROJECT)/flow/pre_final_report.tcl \
   $(FLOW_PROJECT)/flow/post_final_report.tcl
 
-.PHONY: synth floorplan global-place place cts global-route route final clock-report flow-check
+.PHONY: synth floorplan global-place place cts global-route route final clock-report layout-image flow-check
 
 # SYNTHESIS
 synth:
@@ -157,6 +157,11 @@ clock-report:
 	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(FLOW_THREADS) \
 	  -log $(FLOW_REPORTS)/clock_$$corner.rpt -exit scripts/clock_report.tcl || exit 1; \
 	done
+
+# LAYOUT PICTURE
+layout-image:
+	cd $(FLOW_PROJECT) && $${PYTHON_EXE:-python3} flow/layout_image.py $(FLOW_RESULTS)/6_final.gds doc/images/layout.png \
+	  --lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeram7_256x256.lef)
 
 # CI CHECK
 # The globally placed design must be fully constrained, with legal macros and every

@@ -6,17 +6,15 @@ import klayout.db as db
 import klayout.lay as lay
 
 # LAYERS SHOWN
-# Routing from M2 to M7 and the M9 straps, thinly, so that the picture shows the
-# wiring over the macro row. The fakeram GDS cells are empty, so each macro gets
-# its LEF outline on a marker layer.
+# Signal routing from M3 to M7 only, since the rails on M2 and the straps on M9
+# would cover the picture. The fakeram GDS cells are empty, so each macro gets its
+# LEF outline on a marker layer.
 LAYERS = [
-    ("M2", "20/0", 0x3c78d8),
-    ("M3", "30/0", 0x6aa84f),
-    ("M4", "40/0", 0xe69138),
-    ("M5", "50/0", 0xcc4125),
-    ("M6", "60/0", 0x8e7cc3),
-    ("M7", "70/0", 0x45818e),
-    ("M9", "90/0", 0x999999),
+    ("M3", "30/0", 0x93c47d, 0),
+    ("M4", "40/0", 0xf6b26b, 0),
+    ("M5", "50/0", 0xe06666, 0),
+    ("M6", "60/0", 0xb4a7d6, 0),
+    ("M7", "70/0", 0x6fa8dc, 0),
 ]
 MACRO_LAYER = (250, 0)
 
@@ -60,13 +58,13 @@ def main():
     outline.frame_color = 0x1f3864
     outline.dither_pattern = 0
     view.insert_layer(view.end_layers(), outline)
-    for name, source, colour in LAYERS:
+    for name, source, colour, pattern in LAYERS:
         node = lay.LayerPropertiesNode()
         node.source = f"{source}@{index + 1}"
         node.name = name
         node.fill_color = colour
         node.frame_color = colour
-        node.dither_pattern = 1
+        node.dither_pattern = pattern
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
     view.zoom_box(box)

@@ -46,11 +46,41 @@ set core [$block getCoreArea]
 set half_width [expr {round(0.16 * $dbu)}]
 set rail_pitch [expr {round(0.27 * $dbu)}]
 set strap_pitch [expr {round(3.24 * $dbu)}]
+
+# The stacks from M9 down to the macros' M4 straps already stand when the M8 straps
+# are drawn, and an M8 strap of the other net across a macro shorted them. The
+# straps therefore stop 1 um beside each macro, where the macro grid's halo ends.
+set keep_out [expr {round(1.0 * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
+                              [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]]
+  }
+}
+set macro_boxes [lsort -integer -index 0 $macro_boxes]
+
 foreach net_name {VDD VSS} first_rail {3 8} {
   set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
   set y [expr {[$core yMin] + $first_rail * $rail_pitch}]
   while {$y + $half_width <= [$core yMax]} {
-    odb::dbSBox_create $swire $m8 [$core xMin] [expr {$y - $half_width}] [$core xMax] [expr {$y + $half_width}] STRIPE
+    set bottom [expr {$y - $half_width}]
+    set top [expr {$y + $half_width}]
+    set x [$core xMin]
+    foreach box $macro_boxes {
+      lassign $box left low right high
+      if {$low >= $top || $high <= $bottom || $right <= $x} {
+        continue
+      }
+      if {$left > $x} {
+        odb::dbSBox_create $swire $m8 $x $bottom $left $top STRIPE
+      }
+      set x $right
+    }
+    if {$x < [$core xMax]} {
+      odb::dbSBox_create $swire $m8 $x $bottom [$core xMax] $top STRIPE
+    }
     incr y $strap_pitch
   }
 }

@@ -54,6 +54,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   switch -glob $master {
     TAPCELL* { dict incr counts tap; continue }
+    FILLER* - DECAP* { dict incr counts filler; continue }
     BUF* - HB* { dict incr counts buffer }
     INV* { dict incr counts inverter }
     SDF* { dict incr counts scan_flop }
@@ -67,7 +68,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr slvt
   }
 }
-puts "cells without taps and macros $cells, SLVT [format %.1f [expr {100.0 * $slvt / $cells}]]%"
+puts "cells without taps, fill and macros $cells, SLVT [format %.1f [expr {100.0 * $slvt / $cells}]]%"
 dict for {kind count} $counts {
   puts "  $kind $count"
 }

@@ -63,6 +63,15 @@ clock tree is with ideal clocks. Area counts cells, taps and macros.
      - 0
      -
      - 24,848
+   * - :doc:`route_first`
+     - 8 contexts, CRC tree, CPU bus register, result buffer enable
+     - Final database and whole sign-off
+     - +31.5
+     - 0
+     - -13.6
+     - 0
+     - 2
+     - 24,762
 
 Function checks:
 
