@@ -5,7 +5,7 @@ PYTHON ?= python3
 include flow/flow.mk
 -include tb/bench.mk
 
-.PHONY: check function model-test vectors early signoff scan-shift xcheck xcheck-gates vt-share own-checks
+.PHONY: check function model-test vectors early signoff scan-shift xcheck xcheck-gates vt-share own-checks macro-power
 
 # CI
 check: model-test function flow-check early
@@ -29,7 +29,13 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || failed=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_DATABASE=$(FLOW_RESULTS)/6_final.odb || failed=1; \
 	$(MAKE) --no-print-directory clock-report || failed=1; \
+	$(MAKE) --no-print-directory macro-power || failed=1; \
 	exit $$failed
+
+# Each macro's power in the sign-off run against its planned 3, 5 or 9 mW
+SIGNOFF_OUT ?= build/signoff/mgt
+macro-power:
+	$(PYTHON) scripts/macro_power.py --instances $(SIGNOFF_OUT)/power/instances.tsv
 
 # OWN CHECKS
 # Placed database until the route lands; the final database replaces it then.

@@ -345,8 +345,39 @@ Outline
 -------
 
 The outline follows from the cell and macro areas at 52% starting utilization
-and a strip of 4.5 to 1. With 18,242 um2 of macros and about 7,400 um2 of cells
-with scan, the core is about 49,300 um2, or about 471 x 105 um. The figures are
-recomputed from the first synthesis, and the outline is fixed at RTL freeze.
-The physical design notes give the macro row, the channels, the pins, the power
-grid and the tracks at each cut along the strip.
+and a strip of 4.5 to 1. It was fixed at RTL freeze from the areas of the frozen
+netlist, as the flow's synthesis measured them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Synthesized standard cells
+     - 4,951.7 um2
+   * - Scan twins of 7,831 flops (SDFH against DFFHQN)
+     - 570.9 um2
+   * - Cells with scan
+     - 5,522.6 um2
+   * - 14 macros
+     - 18,242.3 um2
+   * - Core at 52%: (5,522.6 + 18,242.3) / 0.52
+     - 45,701.7 um2
+   * - Height at 4.5:1: sqrt(45,701.7 / 4.5) = 100.78 um, rounded up to a
+       multiple of 2.16 um (rows and M4 tracks)
+     - 101.520 um
+   * - Width: 45,701.7 / 101.52 = 450.18 um, rounded up to a multiple of
+       0.432 um (sites and M5 tracks)
+     - 450.576 um
+   * - Core
+     - 450.576 x 101.520 um, 45,742 um2
+   * - Die, with 2.16 um from die to core on each side
+     - 454.896 x 105.840 um
+   * - Starting utilization
+     - 51.95%
+
+The plan's estimate of about 471 x 105 um assumed about 7,400 um2 of cells;
+the block came out smaller (see Size). The floorplan script keeps the frozen
+outline whatever the netlist, and stops if a later netlist would start above
+54%. The physical design notes give the macro row, the channels, the pins, the
+power grid and the tracks at each cut along the strip.

@@ -66,10 +66,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -bu
 # Setup is repaired to 60 ps beyond the 960 MHz clock, the part of the 1.0 GHz
 # raise that the timing ECO must not have to find.
 export SETUP_SLACK_MARGIN = 60
-# Extracted parasitics took about 20 ps of hold from paths that repair with the
-# global-route estimate had left at 10 ps, and put 128 pins up to 12% over the
-# 320 ps slew limit, so hold, slew and load are repaired with room for that.
-export HOLD_SLACK_MARGIN = 30
+# Extracted parasitics took about 20 ps of hold at the inputs of two macros whose
+# clock taps hung on a long wire, which the taps now avoid, and put 128 pins up to
+# 12% over the 320 ps slew limit, so slew and load are repaired with room for that.
+# A hold margin of 30 ps asked for a buffer on nearly every scan path (9,348
+# endpoints) and stopped at the resizer's buffer limit; 15 ps is kept.
+export HOLD_SLACK_MARGIN = 15
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 

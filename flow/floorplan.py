@@ -14,6 +14,15 @@ HEIGHT_GRID = 2.16           # rows and M4 tracks line up every 2.16 um
 WIDTH_GRID = 0.432           # sites and M5 tracks line up every 0.432 um
 MINIMUM_CHANNEL = 16.0
 MACRO_HEIGHT = 84.0
+# FROZEN OUTLINE
+# Fixed at RTL freeze from the measured areas of the frozen netlist: 4,951.7 um2 of
+# synthesized cells plus 570.9 um2 for the scan twins of 7,831 flops give 5,522.6 um2,
+# and the 14 macros take 18,242.3 um2. At 52% that is a core of 45,701.7 um2; at the
+# 4.5:1 strip its height is 100.78 um, rounded up to 101.52 (a multiple of 2.16), and
+# its width 450.18 um, rounded up to 450.576 (a multiple of 0.432), for 51.95%.
+FROZEN_CORE = (450.576, 101.52)
+# A netlist change that takes the starting utilization above this stops the floorplan.
+UTILIZATION_CEILING = 0.54
 # Stacked macros stand 10 M4 tracks apart. Abutted, the lowest read pin of the upper
 # macro broke M4 spacing to the lower macro's blockage in detailed routing.
 STACK_GAP = 0.48
@@ -264,8 +273,8 @@ def main():
     parser.add_argument("--synth-stat", required=True, help="Yosys stat report of the synthesized netlist")
     parser.add_argument("--platform", required=True, help="ASAP7 platform folder")
     parser.add_argument("--out", required=True, help="folder for the generated files")
-    parser.add_argument("--core-width", type=float, help="fix the core width in um instead of deriving it")
-    parser.add_argument("--core-height", type=float, help="fix the core height in um instead of deriving it")
+    parser.add_argument("--derive", action="store_true",
+                        help="derive the outline from the netlist's areas instead of the frozen outline")
     args = parser.parse_args()
 
     platform = Path(args.platform)
@@ -277,7 +286,16 @@ def main():
     flops, growth = scan_growth(counts, liberty)
     cell_area = area - macro_liberty + growth
 
-    result = plan(cell_area, lef_dir, args.core_width, args.core_height)
+    derived = plan(cell_area, lef_dir)
+    if args.derive:
+        result = derived
+    else:
+        result = plan(cell_area, lef_dir, *FROZEN_CORE)
+    result["derived_core"] = [round(derived["core"][2] - derived["core"][0], 3),
+                              round(derived["core"][3] - derived["core"][1], 3)]
+    if result["utilization"] > UTILIZATION_CEILING:
+        raise SystemExit(f"starting utilization {100 * result['utilization']:.2f}% at the frozen outline "
+                         f"is above {100 * UTILIZATION_CEILING:.0f}%")
     result["synthesized_area"] = round(area - macro_liberty, 1)
     result["scan_flops"] = flops
     result["scan_growth"] = round(growth, 1)

@@ -4,32 +4,101 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# LONG LEAF NETS
+# Where the tree builder left a leaf net of flops spread wider than 70 um, such as
+# one of a walk context's gated clock that spanned 93 um with two flops, its far
+# clock pin came to 62 ps of slew at the typical corner against 60. The driver of
+# each such leaf becomes the stronger BUFx16f.
+set leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set long_leaves 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set leaf 1
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match BUF* [$master getName]] || [$master getType] eq "BLOCK"} {
+      set leaf 0
+    } elseif {[string match *INV* [$master getName]] && [[[$iterm getInst] findITerm Y] getNet] ne "NULL"} {
+      # An inverter that drives nothing is one of the tree builder's dummy loads.
+      set leaf 0
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$driver eq "" || !$leaf || [[$driver getMaster] getName] ne "BUFx12_ASAP7_75t_L"} {
+    continue
+  }
+  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) \
+                  / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {$span > 70.0} {
+    $driver swapMaster $leaf_master
+    incr long_leaves
+  }
+}
+utl::info FLW 734 "Gave $long_leaves clock leaf nets wider than 70 um a BUFx16f driver."
+detailed_placement
+estimate_parasitics -placement
+
 # SRAM CLOCK TAPS
-# Each SRAM clock pin gets a buffer of its own on the tree net whose arrival brings
-# the SRAM clock about 65 ps ahead of the mean register arrival at the slow corner.
-# That covers the macros' 50 ps of hold at the fast corner, and the paths into the
-# macros keep enough setup slack to pay for it. A tap is chosen by the arrival at
-# the driver of its net plus an estimate for the tap buffer and the wire to the
-# macro. The tree offers only a few levels, and taps load the nets that they hang
-# on, so a tap that lands outside 40 to 120 ps ahead of the mean register arrival,
-# measured again after each round, is chosen again with its error, up to four
-# times. The SRAM side is its late arrival, so the lead is counted conservatively.
+# Each SRAM clock pin gets a branch of its own from a point of the register tree,
+# chosen so that the SRAM clock leads the mean register arrival by at least 40 ps
+# at the fast corner, which is about 65 to 90 ps at the slow corner. That covers
+# the macros' 50 ps of hold at every corner, and the paths into the macros keep
+# enough setup slack to pay for it. The lead is judged at the fast corner, where a
+# lead made of buffer delay is smallest, and the SRAM side is its late arrival.
+#
+# A branch ends in a tap buffer at the macro's clock pin. Where the tree point lies
+# farther than 30 um from the pin, the branch is a line of repeaters at most 60 um
+# apart, run through the strip above the macro row, so that no wire of the branch
+# is long. A tap that had hung by one wire on a tree net 120 um away lost 110 ps to
+# that wire once routed, against 40 ps in the placement estimate. At the east end
+# no tree point within 100 um arrives early enough, so a line is needed there.
+# Each branch is measured after placement and chosen again, up to five times, if
+# its fast lead lies outside the window; its measured delay then replaces the
+# estimate.
+#
+# ORFS sources this hook inside a procedure, so the variables that the procedures
+# below share are made global here.
+global register_mean dbu taps points fast_aim fast_window line_y direct_reach repeater_pitch \
+  repeater_master tap_fast wire_fast stage_fast
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set early 65.0
-set early_window {40.0 120.0}
-set tap_delay 90.0              ;# ps of the tap buffer into the macro pin, measured
-set wire_delay 0.25             ;# ps per um from the tap net's driver to the macro
+set repeater_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set fast_aim 55.0                ;# ps of lead aimed at, fast corner
+set fast_window {40.0 85.0}      ;# ps of lead accepted, fast corner
+set direct_reach 30.0            ;# um within which the tap hangs on the tree net itself
+set repeater_pitch 60.0          ;# um between repeaters of a line
+# The lines run 6 um below the top of the core, above the 84 um macro row.
+set line_y [expr {[[$block getCoreArea] yMax] - round(6.0 * $dbu)}]
+# First estimates at the fast corner, in ps: the tap buffer into the macro pin, a
+# direct tap's wire per um, and a repeater stage.
+set tap_fast 45.0
+set wire_fast 0.15
+set stage_fast 14.0
 
-proc slow_arrival {pin} {
-  set latest -1e30
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set latest [expr {max($latest, [[$paths next] arrival])}]
+# Late arrival of the rising clock at a pin, per corner, in ps.
+proc corner_arrivals {pin} {
+  set found {}
+  dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+    lassign $key clock corner edge
+    if {$clock eq "clk" && $edge eq "rise"} {
+      dict set found $corner [sta::time_sta_ui $time]
+    }
   }
-  $paths finish
-  return [sta::time_sta_ui $latest]
+  if {![dict exists $found slow] || ![dict exists $found fast]} {
+    utl::error FLW 731 "No clock arrival at [get_full_name $pin] at both corners."
+  }
+  return $found
 }
 
 # The tree below a net, through clock and port buffers but not through clock gates.
@@ -49,24 +118,167 @@ proc tree_nets {net} {
   return $nets
 }
 
-sta::worst_slack_cmd max
-set register_mean [mean_clock_arrival clk slow]
+# The path of a line from a tree point to a macro pin, through the strip above the
+# macro row, as a list of corners.
+proc line_path {x y pin_x pin_y} {
+  global line_y
+  return [list [list $x $y] [list $x $line_y] [list $pin_x $line_y] [list $pin_x $pin_y]]
+}
 
-# Arrival at the driver of every net of the tree
-set drivers {}
+proc path_length {corners} {
+  set length 0
+  foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+    incr length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+  }
+  return $length
+}
+
+# Points along the path, every step from its start, short of its end.
+proc path_points {corners step} {
+  set found {}
+  set walked 0
+  set next $step
+  foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+    lassign $a x0 y0
+    lassign $b x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    while {$next <= $walked + $length && $length > 0} {
+      set f [expr {double($next - $walked) / $length}]
+      lappend found [list [expr {round($x0 + $f * ($x1 - $x0))}] [expr {round($y0 + $f * ($y1 - $y0))}]]
+      set next [expr {$next + $step}]
+    }
+    incr walked $length
+  }
+  return $found
+}
+
+sta::worst_slack_cmd max
+set register_mean [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
+
+# Tree points: every buffer pin of a tree net that drives further tree buffers, with
+# its arrivals. Leaf nets arrive too late to give a lead.
+set points {}
 foreach net [tree_nets [$block findNet clk]] {
+  set inner 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set inst [$iterm getInst]
-      lassign [$iterm getAvgXY] found x y
-      lappend drivers [list $net [slow_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]]] $x $y]
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set inner 1
     }
   }
+  if {!$inner} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    lappend points [list [$net getName] [corner_arrivals $pin] $x $y [get_full_name $pin]]
+  }
+}
+
+# The branch from a point to an SRAM: the repeater positions, empty for a direct tap.
+proc branch_repeaters {point pin_x pin_y} {
+  global dbu direct_reach repeater_pitch
+  lassign $point net arrivals x y
+  set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+  if {$distance <= $direct_reach} {
+    return {}
+  }
+  set corners [line_path $x $y $pin_x $pin_y]
+  set step [expr {round($repeater_pitch * $dbu)}]
+  set count [expr {int(ceil(double([path_length $corners]) / $step)) - 1}]
+  set count [expr {max($count, 1)}]
+  set step [expr {[path_length $corners] / ($count + 1)}]
+  return [lrange [path_points $corners $step] 0 [expr {$count - 1}]]
+}
+
+# The predicted fast lead of a branch from a point, with the SRAM's correction.
+proc predicted_lead {point pin_x pin_y correction} {
+  global register_mean dbu tap_fast wire_fast stage_fast
+  lassign $point net arrivals x y
+  set repeaters [branch_repeaters $point $pin_x $pin_y]
+  if {[llength $repeaters]} {
+    set branch [expr {[llength $repeaters] * $stage_fast + $tap_fast}]
+  } else {
+    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    set branch [expr {$wire_fast * $distance + $tap_fast}]
+  }
+  return [expr {[dict get $register_mean fast] - [dict get $arrivals fast] - $branch - $correction}]
+}
+
+# The point whose branch comes nearest the aim, among those not yet tried.
+proc choose_point {sram} {
+  global taps points fast_aim fast_window
+  lassign [dict get $taps $sram] tap correction tried
+  lassign [[[[ord::get_db_block] findInst $sram] findITerm clk] getAvgXY] found pin_x pin_y
+  set best ""
+  set best_error 1e30
+  foreach point $points {
+    if {[lindex $point 4] in $tried} {
+      continue
+    }
+    set lead [predicted_lead $point $pin_x $pin_y $correction]
+    if {$lead < [lindex $fast_window 0] || $lead > [lindex $fast_window 1]} {
+      continue
+    }
+    set repeaters [llength [branch_repeaters $point $pin_x $pin_y]]
+    # Among points of about the same lead, the branch with fewer repeaters wins.
+    set error [expr {abs($lead - $fast_aim) + 5.0 * $repeaters}]
+    if {$error < $best_error} {
+      set best $point
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 732 "No point of the register tree gives $sram a lead of [join $fast_window { to }] ps at the fast corner."
+  }
+  return $best
+}
+
+# Build the branch of an SRAM from a point, removing its earlier repeaters.
+proc build_branch {sram point} {
+  global taps dbu repeater_master
+  set block [ord::get_db_block]
+  lassign [dict get $taps $sram] tap correction tried
+  set index [string range [$tap getName] [string length sram_clock_tap_] end]
+  foreach inst [$block getInsts] {
+    if {[string match "sram_clock_line_${index}_*" [$inst getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+    }
+  }
+  set input [$tap findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  lassign [[[$block findInst $sram] findITerm clk] getAvgXY] found pin_x pin_y
+  set net [$block findNet [lindex $point 0]]
+  set stage 0
+  foreach position [branch_repeaters $point $pin_x $pin_y] {
+    lassign $position x y
+    set repeater [odb::dbInst_create $block $repeater_master sram_clock_line_${index}_$stage]
+    set output [odb::dbNet_create $block sram_clock_line_${index}_$stage]
+    $output setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    set net $output
+    incr stage
+  }
+  $input connect $net
+  return $stage
 }
 
 set taps {}
 set tap_number 0
-foreach sram [dict keys $::sram_clock_nets] {
+foreach sram [lsort [dict keys $::sram_clock_nets]] {
   set pin [[$block findInst $sram] findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
   set tap [odb::dbInst_create $block $tap_master sram_clock_tap_$tap_number]
@@ -76,59 +288,60 @@ foreach sram [dict keys $::sram_clock_nets] {
   $pin connect $tap_net
   $tap setLocation [expr {$pin_x - [[$tap getMaster] getWidth]}] $pin_y
   $tap setPlacementStatus PLACED
-  dict set taps $sram [list $tap 0.0]
+  # tap instance, correction of the prediction in ps, points already tried
+  dict set taps $sram [list $tap 0.0 {}]
   incr tap_number
 }
 
 set pending [dict keys $taps]
-for {set pass 0} {$pass < 4 && [llength $pending]} {incr pass} {
+set chosen {}
+for {set pass 0} {$pass < 5 && [llength $pending]} {incr pass} {
   foreach sram $pending {
-    lassign [dict get $taps $sram] tap correction
-    set pin [[$block findInst $sram] findITerm clk]
-    lassign [$pin getAvgXY] found pin_x pin_y
-    set target [expr {$register_mean - $early - $correction}]
-    set best ""
-    set best_error 1e30
-    foreach driver $drivers {
-      lassign $driver net arrival x y
-      set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-      set error [expr {abs($arrival + $tap_delay + $wire_delay * $distance - $target)}]
-      if {$error < $best_error} {
-        set best $net
-        set best_error $error
-      }
-    }
-    set input [$tap findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect $best
+    set point [choose_point $sram]
+    lassign [dict get $taps $sram] tap correction tried
+    dict set taps $sram [list $tap $correction [concat $tried [list [lindex $point 4]]]]
+    build_branch $sram $point
+    dict set chosen $sram $point
   }
   detailed_placement
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  # The taps load the nets that they hang on, which moves the registers too.
-  set register_mean [mean_clock_arrival clk slow]
+  set register_mean [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
   set pending {}
   dict for {sram entry} $taps {
-    lassign $entry tap correction
-    set lead [expr {$register_mean - [slow_arrival [get_pins $sram/clk]]}]
-    if {$lead < [lindex $early_window 0] || $lead > [lindex $early_window 1]} {
+    lassign $entry tap correction tried
+    set point [dict get $chosen $sram]
+    lassign [[[$block findInst $sram] findITerm clk] getAvgXY] found pin_x pin_y
+    set lead [expr {[dict get $register_mean fast] - [dict get [corner_arrivals [get_pins $sram/clk]] fast]}]
+    if {$lead < [lindex $fast_window 0] || $lead > [lindex $fast_window 1]} {
+      # The error of this branch's prediction corrects the next choice.
+      set correction [expr {$correction + [predicted_lead $point $pin_x $pin_y $correction] - $lead}]
       lappend pending $sram
-      dict set taps $sram [list $tap [expr {$correction + $early - $lead}]]
     }
+    dict set taps $sram [list $tap $correction $tried]
   }
 }
 
 set report [open $::env(REPORTS_DIR)/4_sram_clock_taps.rpt w]
-puts $report [format "%-28s %-36s %10s %10s" sram "tap net" "clock (ps)" "early (ps)"]
+puts $report [format "%-26s %-40s %9s %9s %9s %9s" sram "tree point" repeaters "clk (ps)" "slow (ps)" "fast (ps)"]
 dict for {sram entry} $taps {
-  set tap [lindex $entry 0]
-  set arrival [slow_arrival [get_pins $sram/clk]]
-  puts $report [format "%-28s %-36s %10.1f %10.1f" $sram [[[$tap findITerm A] getNet] getName] $arrival [expr {$register_mean - $arrival}]]
+  set point [dict get $chosen $sram]
+  set index [string range [[lindex $entry 0] getName] [string length sram_clock_tap_] end]
+  set repeaters [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] sram_clock_line_${index}_*]]
+  set at_sram [corner_arrivals [get_pins $sram/clk]]
+  puts $report [format "%-26s %-40s %9d %9.1f %9.1f %9.1f" $sram [lindex $point 4] $repeaters \
+    [dict get $at_sram slow] [expr {[dict get $register_mean slow] - [dict get $at_sram slow]}] \
+    [expr {[dict get $register_mean fast] - [dict get $at_sram fast]}]]
 }
-puts $report "mean register arrival [format %.1f $register_mean] ps at the slow corner"
+puts $report "mean register arrival [format %.1f [dict get $register_mean slow]] ps at the slow corner,\
+  [format %.1f [dict get $register_mean fast]] ps at the fast corner; the last two columns are the leads"
+if {[llength $pending]} {
+  puts $report "outside the fast window of [join $fast_window { to }] ps: [join $pending {, }]"
+}
 close $report
+if {[llength $pending]} {
+  utl::warn FLW 733 "SRAM clock taps outside the fast window: [join $pending {, }]"
+}
 
 # TIMING REPAIR
 repair_timing_helper

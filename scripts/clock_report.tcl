@@ -117,8 +117,81 @@ foreach sram [lsort $srams] {
   }
 }
 
+# HOLD AT THE SRAM INPUTS
+# The early SRAM clock is there for the macros' hold, so the worst hold slack of
+# each macro's inputs is shown at every corner.
+puts ""
+puts [format "%-28s %6s %16s  %s" "SRAM" inputs "worst hold (ps)" "at pin"]
+set short {}
+foreach sram [lsort $srams] {
+  set worst 1e30
+  set worst_pin ""
+  set inputs 0
+  foreach pin [get_pins -of_objects [get_cells $sram] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "clk"} {
+      continue
+    }
+    incr inputs
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF"} {
+      continue
+    }
+    if {$slack < $worst} {
+      set worst $slack
+      set worst_pin [get_property $pin lib_pin_name]
+    }
+  }
+  if {$worst_pin eq ""} {
+    utl::error FLW 742 "No input of $sram has a hold check."
+  }
+  puts [format "%-28s %6d %16.1f  %s" $sram $inputs $worst $worst_pin]
+  if {$worst < 0} {
+    lappend short $sram
+  }
+}
+
+# SETUP SLACK SPREAD
+# The ECO revision takes 41.7 ps from every internal path, so the base revision's
+# setup slack is shown in 10 ps bins from 0 to 60 ps at the slow corner.
+if {$corner eq "slow"} {
+  set bins [dict create]
+  set endpoints 0
+  set lowest 1e30
+  foreach pin [concat [all_registers -data_pins] [get_pins -of_objects [get_cells $srams] -filter "direction == input"] [all_outputs]] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} {
+      continue
+    }
+    incr endpoints
+    set lowest [expr {min($lowest, $slack)}]
+    if {$slack < 0} {
+      set bin "below 0"
+    } elseif {$slack < 60} {
+      set low [expr {int($slack / 10) * 10}]
+      set bin [format "%2d to %2d" $low [expr {$low + 10}]]
+    } else {
+      set bin "60 and more"
+    }
+    dict incr bins $bin
+  }
+  puts ""
+  puts "Setup slack of $endpoints timed endpoints at the slow corner, worst [format %.1f $lowest] ps"
+  foreach bin {"below 0" " 0 to 10" "10 to 20" "20 to 30" "30 to 40" "40 to 50" "50 to 60" "60 and more"} {
+    set count [expr {[dict exists $bins $bin] ? [dict get $bins $bin] : 0}]
+    puts [format "%-12s %6d" $bin $count]
+  }
+}
+
+set failed 0
 if {$corner eq "fast" && [llength $late]} {
   puts "FAIL: [llength $late] SRAM clock pins lead the mean register arrival by less than $minimum_lead ps at the fast corner"
+  set failed 1
+}
+if {[llength $short]} {
+  puts "FAIL: [llength $short] SRAMs have a hold miss at their inputs at the $corner corner: [join $short {, }]"
+  set failed 1
+}
+if {$failed} {
   exit 1
 }
 puts "clock report $corner: done"
