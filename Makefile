@@ -24,10 +24,10 @@ early: global-place
 
 # SIGN-OFF
 # Every check runs, and the target fails at the end if any of them failed.
-signoff: final
+signoff: eco
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || failed=1; \
-	$(MAKE) --no-print-directory own-checks CHECK_DATABASE=$(FLOW_RESULTS)/6_final.odb || failed=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_DATABASE=$(ECO_RESULTS)/6_final.odb || failed=1; \
 	$(MAKE) --no-print-directory clock-report || failed=1; \
 	$(MAKE) --no-print-directory macro-power || failed=1; \
 	exit $$failed

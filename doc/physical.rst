@@ -370,35 +370,48 @@ BUFx12 buffers, with clock wires estimated on M5 instead of the platform's
 contexts and one for the registers, and each gate drives its own subtree of one
 walk context. The APB clock has 80 flops and a tree of its own.
 
-Each SRAM clock pin gets a tap of its own about 65 ps at SS ahead of the mean
-register arrival, which covers the macros' 50 ps of hold at FF and gives the read
-paths that time. The flow takes the SRAM clock pins off the clock net before the
-tree is built, so that the tree builder does not balance them with the registers.
-After the tree, ``flow/post_cts.tcl`` hangs each pin on a BUFx4 fed from the tree
-net whose arrival at the slow corner, plus an estimate of the tap buffer and the
-wire, is nearest the target. The tree has only a few levels and each tap loads its
-net, so a tap that lands outside 40 to 120 ps ahead is chosen again with the
-measured error. The accepted window keeps hold at FF covered at its low end, and
-at its high end costs the paths into the macros less than the 400 ps of setup
-slack that they keep. The taps and their lead are written to
-``4_sram_clock_taps.rpt``.
+Each SRAM clock pin gets a branch of its own that leads the mean register
+arrival by 40 to 85 ps at FF, about 65 to 120 ps at SS. That covers the macros'
+50 ps of hold at every corner and gives the read paths that time. The flow takes
+the SRAM clock pins off the clock net before the tree is built, so that the tree
+builder does not balance them with the registers. After the tree,
+``flow/post_cts.tcl`` ends each branch in a BUFx4 at the macro's clock pin and
+feeds it from the point of the register tree whose predicted lead at FF is
+nearest 55 ps. Within 30 um of the pin the tap hangs on that tree net itself.
+Farther away the branch is a line of BUFx6f repeaters at most 60 um apart, run
+through the strip above the macro row. Each branch is measured after placement,
+and one outside the window is chosen again with the error of its prediction, up
+to five times. The lead is judged at FF, where a lead made of buffer delay is
+smallest. The branches, their repeaters and their leads at both corners are
+written to ``4_sram_clock_taps.rpt``.
+
+In the first routed tree each tap hung by one wire on the tree net whose
+arrival at SS fitted best. Two of them hung on a second-level net whose driver
+lay 120 um away. That wire took 108 ps at SS once routed, against 38 ps in the
+placement estimate, and those two SRAMs lagged the registers at FF, which cost
+-13.6 ps of hold at their inputs. Near the east end no tree point within 100 um
+arrives early enough for a local tap, which is why the long branches are
+repeated lines. On the second build every branch landed in the window at the
+first pass, with leads of 44 to 81 ps at FF and 66 to 117 ps at SS in the
+placement estimate.
+
+Clock leaf nets of flops spread wider than 70 um get a BUFx16f driver instead of
+the BUFx12. The first routed tree had a leaf of one walk context's gated clock
+with two flops 93 um apart, whose far clock pin came to 62 ps of slew at TT
+against the limit of 60.
 
 After the tree the SDC is read again with ``clock_tree_built`` set, so that port
 delays count from the mean clock arrival at the registers, and timing is repaired
 only then.
 
-In the first routed tree two taps on a net of the second level, whose driver
-lies far from the macros, came out about 50 ps later than estimated, and those
-SRAMs then lagged the registers at FF. Choosing taps only among nets whose driver
-lies within 60 um of the macro did not help, because near some macros no such net
-arrives early enough, and the tap choice is still open.
-
 ``make clock-report`` measures the tree on the final database with the extracted
 SPEF, one session for each corner. It prints the insertion delay (midway between
 early and late arrival) and the skew of all register leaves, of the port
 registers and of the SRAM clock pins, and the lead of each SRAM's late arrival
-over the mean register arrival. It fails where an SRAM leads by less than 35 ps
-at FF. On the first routed design the registers had a mean insertion delay of
+over the mean register arrival, the worst hold slack at each SRAM's inputs, and
+at SS the spread of setup slack over every timed endpoint in 10 ps bins up to
+60 ps. It fails where an SRAM leads by less than 35 ps at FF or where an SRAM
+input misses hold. On the first routed design the registers had a mean insertion delay of
 424 ps at SS and 273 ps at FF, with 106 and 90 ps of skew, and the port
 registers lay within 57 ps of each other.
 
@@ -418,8 +431,26 @@ from the final GDS with KLayout.
 The first route took 59 minutes on 8 threads and 30 GB, with 606 mm of wire and
 526,000 vias. M3 carries the most wire (188 mm), then M6 (131 mm), and M7 only
 5 mm. With extracted parasitics setup lost about 33 ps against the global-route
-estimate and hold about 20 ps, so timing repair keeps 30 ps of hold margin and
-repair of the design 20% on slew and load.
+estimate and hold about 20 ps at the two late SRAM taps, so repair of the design
+keeps 20% on slew and load. Timing repair keeps 15 ps of hold margin: 30 ps asked
+for a hold buffer on 9,348 endpoints, nearly every scan path, and stopped at the
+resizer's buffer limit.
+
+Timing ECO
+----------
+
+The flow repairs hold at SS and FF on estimated parasitics, so the extracted
+database can keep hold misses of a few ps, at TT too, and pins just over the
+slew limit. ``make eco`` (``flow/eco.tcl``) repairs them on the routed database.
+It reads ``6_final.odb`` with the extracted SPEF at SS, TT and FF, removes the
+fill, repairs slew and load with 10% of margin and hold with 5 ps at all three
+corners, and leaves setup alone. Every cell that kept its master is locked while
+the new and resized cells are legalized, only their nets lose their wires, and
+global and detailed routing run incrementally before the fill goes back. The
+result is the fill stage of the flow variant ``eco``, whose final stage extracts,
+reports and streams it like the base. Sign-off and the project's checks read
+``results/asap7/mgt/eco/6_final.odb`` and its GDS.
+
 
 Scan
 ----

@@ -93,3 +93,10 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/post_final_report.tcl
 # REPORTS
 # The stage metrics take minutes a stage at this size, so flow/report_stage.tcl reports instead.
 export SKIP_REPORT_METRICS = 1
+
+# ECO
+# The timing ECO on the routed database (flow/eco.tcl) repairs hold at all three
+# corners, the typical one too, and slew and load, with these margins.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ECO_HOLD_MARGIN = 5
+export ECO_SLEW_MARGIN = 10

@@ -55,7 +55,7 @@ FINAL_INPUTS = $(FLOW_STAMPS)/route \
   $(FLOW_PROJECT)/flow/pre_final_report.tcl \
   $(FLOW_PROJECT)/flow/post_final_report.tcl
 
-.PHONY: synth floorplan global-place place cts global-route route final clock-report layout-image flow-check
+.PHONY: synth floorplan global-place place cts global-route route final eco clock-report layout-image flow-check
 
 # SYNTHESIS
 synth:
@@ -136,6 +136,33 @@ final: route
 	  $(STAMP) write $(FLOW_STAMPS)/final $(FINAL_INPUTS); \
 	fi
 
+# TIMING ECO
+# flow/eco.tcl repairs the routed database with the three corners loaded and writes
+# it as the fill stage of the variant 'eco', whose final stage extracts and streams
+# it again. Sign-off and the project's checks read the variant's final database.
+ECO_RESULTS = $(FLOW_BUILD)/results/asap7/mgt/eco
+ECO_INPUTS = $(FLOW_STAMPS)/final \
+  $(FLOW_PROJECT)/flow/config.mk@ECO \
+  $(FLOW_PROJECT)/flow/eco.tcl
+
+eco: final
+	@if $(STAMP) check $(FLOW_STAMPS)/eco $(ECO_INPUTS) && test -f $(ECO_RESULTS)/6_final.odb \
+	    && test -f $(ECO_RESULTS)/6_final.gds; then \
+	  echo "eco: up to date"; \
+	else \
+	  rm -rf $(ECO_RESULTS) $(FLOW_BUILD)/logs/asap7/mgt/eco $(FLOW_BUILD)/reports/asap7/mgt/eco \
+	    $(FLOW_BUILD)/objects/asap7/mgt/eco && \
+	  mkdir -p $(ECO_RESULTS) && \
+	  $(ORFS) CORNERS="slow typical fast" ECO_RESULTS=$(ECO_RESULTS) \
+	    RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run && \
+	  test -f $(ECO_RESULTS)/6_1_fill.odb && \
+	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc && \
+	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	  $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report && \
+	  $(ORFS) FLOW_VARIANT=eco do-gds && \
+	  $(STAMP) write $(FLOW_STAMPS)/eco $(ECO_INPUTS); \
+	fi
+
 # STAGE REPORTS
 # make -f flow/flow.mk report-3_place, report-4_cts and so on.
 report-%:
@@ -147,12 +174,14 @@ report-%:
 	  -log $(FLOW_REPORTS)/$*_timing.rpt -exit flow/report_stage.tcl
 
 # CLOCK REPORT
-# Insertion delay and skew at each corner in a session of its own. The fast corner
-# fails where an SRAM clock leads the registers by less than 35 ps.
-CLOCK_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
+# Insertion delay, skew, hold at the SRAM inputs and, at the slow corner, the
+# setup slack spread, at each corner in a session of its own, on the signed-off
+# database. It fails where an SRAM clock leads the registers by less than 35 ps at
+# the fast corner, or where an SRAM input misses hold at either corner.
+CLOCK_DATABASE ?= $(ECO_RESULTS)/6_final.odb
 
 clock-report:
-	cd $(FLOW_PROJECT) && for corner in slow fast; do \
+	cd $(FLOW_PROJECT) && for corner in slow typical fast; do \
 	  CLOCK_CORNER=$$corner CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_SPEF=$(basename $(CLOCK_DATABASE)).spef \
 	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(FLOW_THREADS) \
 	  -log $(FLOW_REPORTS)/clock_$$corner.rpt -exit scripts/clock_report.tcl || exit 1; \
@@ -160,7 +189,7 @@ clock-report:
 
 # LAYOUT PICTURE
 layout-image:
-	cd $(FLOW_PROJECT) && $${PYTHON_EXE:-python3} flow/layout_image.py $(FLOW_RESULTS)/6_final.gds doc/images/layout.png \
+	cd $(FLOW_PROJECT) && $${PYTHON_EXE:-python3} flow/layout_image.py $(ECO_RESULTS)/6_final.gds doc/images/layout.png \
 	  --lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeram7_256x256.lef)
 
 # CI CHECK

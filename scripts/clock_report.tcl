@@ -4,7 +4,7 @@ set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set minimum_lead 35.0           ;# ps the SRAM clock must lead the registers at the fast corner
 
 # DESIGN AT ONE CORNER
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 foreach group {AO INVBUF OA SEQ SIMPLE} {
   foreach vt {LVT SLVT} {
     read_liberty [glob $libraries/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]

@@ -3,8 +3,9 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/mgt/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mgt/base/6_final.odb"
-gds = "build/flow/results/asap7/mgt/base/6_final.gds"
+# The timing ECO writes the signed-off database as the flow variant eco.
+odb = "build/flow/results/asap7/mgt/eco/6_final.odb"
+gds = "build/flow/results/asap7/mgt/eco/6_final.gds"
 
 # MACROS
 [[macro]]
