@@ -1,24 +1,54 @@
 # TIMING ECO ON THE ROUTED DATABASE
 # Run by 'make eco' through the flow's 'run' target, with the slow, typical and
-# fast corners loaded. It reads the final database and its extracted parasitics,
-# repairs what is left of slew, load and hold at every corner, places only the new
-# and resized cells, refills, reroutes only their nets, and writes the result as
-# the fill stage of the flow variant 'eco', whose final stage then extracts and
-# streams it again. Sign-off reads that variant.
+# fast corners loaded. It reads the final database, renames nets that bear an
+# instance's name, extracts the layout again, repairs what is left of slew, load
+# and hold at every corner, places only the new and resized cells, refills,
+# reroutes only their nets, and writes the result as the fill stage of the flow
+# variant 'eco', whose final stage then extracts and streams it again. Sign-off
+# reads that variant.
 #
 # The flow repairs hold only at the slow and fast corners, on estimated parasitics,
-# so the first extracted database kept hold misses of a few ps at the typical and
-# fast corners and pins over the slew limit. These are the violations this stage
-# is for; setup is left alone.
+# so an extracted database can keep hold misses of a few ps, at the typical corner
+# too, and pins over the slew limit. These are the violations this stage is for;
+# setup is left alone.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
+
+# NET NAMES
+# The repeaters of the SRAM clock lines and their output nets were built with the
+# same names. A SPEF names both through one name map, and the timer then leaves
+# those nets without parasitics: on the second route the sign-off found 19 such
+# nets unannotated, gave the SRAM clocks no wire delay and read a hold miss at SS
+# that the layout does not have. Every net that bears the name of an instance is
+# renamed here, before the layout is extracted again.
+set block [ord::get_db_block]
+set instance_names {}
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+utl::info FLW 752 "Renamed $renamed nets that bore an instance's name."
+
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+
+# PARASITICS
+# Extracted again with the platform's rules, as the final stage does.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+file mkdir $::env(ECO_RESULTS)
+write_spef $::env(ECO_RESULTS)/6_eco_input.spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  read_spef -corner $corner $::env(ECO_RESULTS)/6_eco_input.spef
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -33,7 +63,6 @@ proc eco_report {label} {
 
 eco_report "before"
 
-set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
@@ -42,6 +71,108 @@ foreach inst [$block getInsts] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
+
+# CLOCK SINKS
+# Two clock misses of the second route are mended here before the data repair.
+# Nets whose pins change here are routed again with those of the repair.
+set clock_nets {}
+
+# A register clock pin whose slew is over 70 ps at SS, about 55 ps at TT against
+# the limit of 60 there, hangs at the end of a long wire of its leaf:
+# u_way2.key_stage[119] read 116 ps at TT 40 um from its leaf buffer. Such a pin
+# moves to the leaf net of the same gated clock whose driver is nearest.
+set slow_pins {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > 70.0 && [get_property $pin direction] eq "input"} {
+    lappend slow_pins $pin
+  }
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> root]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        dict lappend leaves $root [list $net $x $y]
+      }
+    }
+  }
+}
+foreach pin $slow_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {![regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> root] || ![dict exists $leaves $root]} {
+    utl::warn FLW 753 "[get_full_name $pin]: slew [format %.1f [get_property $pin slew_max]] ps on net [$net getName], not a leaf net; left alone."
+    continue
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e30
+  foreach leaf [dict get $leaves $root] {
+    lassign $leaf candidate x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$candidate ne $net && $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $best
+  lappend clock_nets [$net getName] [$best getName]
+  utl::info FLW 754 "[get_full_name $pin]: slew [format %.1f [get_property $pin slew_max]] ps on [$net getName], moved to [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver."
+}
+
+# A register on a port path whose clock arrives more than 40 ps before the mean
+# register arrival at SS, against the limit of 52 ps (5% of the period), gets
+# buffers at its clock pin: on the second route five walk-context registers came
+# 53 to 64 ps early. Each BUFx2 adds about 15 ps at SS.
+sta::worst_slack_cmd max
+set mean [mean_clock_arrival clk slow]
+set request_inputs [get_ports -filter "direction == input" {req_* res_*}]
+set result_outputs [get_ports -filter "direction == output" {req_* res_*}]
+set port_cells [lsort -unique [concat [get_fanout -from $request_inputs -endpoints_only -flat -only_cells] \
+  [get_fanin -to $result_outputs -startpoints_only -flat -only_cells]]]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delayed 0
+foreach cell $port_cells {
+  set name [get_full_name $cell]
+  set inst [sta::sta_to_db_inst $cell]
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals clk slow]} {
+    continue
+  }
+  set early [expr {$mean - [sta::time_sta_ui [dict get $arrivals clk slow]]}]
+  if {$early <= 40.0} {
+    continue
+  }
+  set count [expr {int(ceil(($early - 20.0) / 15.0))}]
+  set net [$iterm getNet]
+  lappend clock_nets [$net getName]
+  $iterm disconnect
+  lassign [$inst getLocation] x y
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set buffer [odb::dbInst_create $block $delay_master clock_delay_${delayed}_$stage]
+    set output [odb::dbNet_create $block clock_delay_net_${delayed}_$stage]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  $iterm connect $net
+  utl::info FLW 755 "$name: clock [format %.1f $early] ps before the mean register arrival at SS, $count BUFx2 added."
+  incr delayed
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
@@ -84,6 +215,16 @@ foreach inst $changed {
     }
   }
 }
+foreach name $clock_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && $name ni $rerouted} {
+    lappend rerouted $name
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
 utl::info FLW 751 "[llength $rerouted] nets to route again."
 
 # FILL
@@ -96,5 +237,4 @@ check_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 
-file mkdir $::env(ECO_RESULTS)
 write_db $::env(ECO_RESULTS)/6_1_fill.odb
