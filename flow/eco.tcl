@@ -69,6 +69,16 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# The filler and decap cells are taken out so that new cells find room, and each
+# is put back later where no new or moved cell stands. Filling the rows anew
+# instead put decap cells under wires that were routed beside other cells, and the
+# router then met two million violations and stopped.
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
 remove_fillers
 global_route -start_incremental
 
@@ -120,10 +130,11 @@ foreach pin $slow_pins {
   if {$best eq ""} {
     continue
   }
+  set slew [get_property $pin slew_max]
   $iterm disconnect
   $iterm connect $best
   lappend clock_nets [$net getName] [$best getName]
-  utl::info FLW 754 "[get_full_name $pin]: slew [format %.1f [get_property $pin slew_max]] ps on [$net getName], moved to [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver."
+  utl::info FLW 754 "[get_full_name $pin]: slew [format %.1f $slew] ps on [$net getName], moved to [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver."
 }
 
 # A register on a port path whose clock arrives more than 40 ps before the mean
@@ -228,9 +239,40 @@ foreach name $clock_nets {
 utl::info FLW 751 "[llength $rerouted] nets to route again."
 
 # FILL
-# As in the flow, the free sites are filled before detailed routing, so that the
-# router sees the M1 shapes inside the decap cells.
-filler_placement $::env(FILL_CELLS)
+# Before routing, as in the flow, so that the router sees the M1 shapes of the
+# decap cells: every filler or decap cell goes back to its old place unless a new
+# or moved cell overlaps it, and what is left is filled with plain filler cells,
+# which have no shapes but the rails.
+set taken {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+foreach filler $fillers {
+  lassign $filler name master_name x y orient
+  set master [[ord::get_db] findMaster $master_name]
+  set right [expr {$x + [$master getWidth]}]
+  set free 1
+  if {[dict exists $taken $y]} {
+    foreach span [dict get $taken $y] {
+      lassign $span left_edge right_edge
+      if {$left_edge < $right && $right_edge > $x} {
+        set free 0
+        break
+      }
+    }
+  }
+  if {$free} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+}
+utl::info FLW 756 "Put back $restored of [llength $fillers] filler and decap cells."
+filler_placement [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*]
 global_connect
 check_placement
 
