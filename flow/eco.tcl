@@ -272,7 +272,62 @@ foreach filler $fillers {
   }
 }
 utl::info FLW 756 "Put back $restored of [llength $fillers] filler and decap cells."
-filler_placement [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*]
+
+# The sites left free, where a cell was put back elsewhere or a filler could not
+# return, are filled row by row from the widest plain filler down. The placer's
+# own filler_placement is not used here: after the legalization above it still
+# took the restored cells' sites for free and filled them a second time.
+set plain {}
+foreach name [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*] {
+  set master [[ord::get_db] findMaster $name]
+  if {$master ne "NULL"} {
+    lappend plain [list [$master getWidth] $master]
+  }
+}
+set plain [lsort -integer -decreasing -index 0 $plain]
+set occupied {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set added 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [$box yMin]
+  set cursor [$box xMin]
+  set spans [expr {[dict exists $occupied $y] ? [lsort -integer -index 0 [dict get $occupied $y]] : {}}]
+  lappend spans [list [$box xMax] [$box xMax]]
+  foreach span $spans {
+    lassign $span left right
+    if {$right <= [$box xMin] || $left >= [$box xMax] + 1} {
+      continue
+    }
+    while {$cursor < $left} {
+      set fitted 0
+      foreach entry $plain {
+        lassign $entry width master
+        if {$cursor + $width <= $left} {
+          set inst [odb::dbInst_create $block $master eco_filler_$added]
+          $inst setOrient [$row getOrient]
+          $inst setLocation $cursor $y
+          $inst setPlacementStatus PLACED
+          incr cursor $width
+          incr added
+          set fitted 1
+          break
+        }
+      }
+      if {!$fitted} {
+        break
+      }
+    }
+    set cursor [expr {max($cursor, $right)}]
+  }
+}
+utl::info FLW 757 "Filled the free sites with $added plain filler cells."
 global_connect
 check_placement
 
