@@ -42,11 +42,24 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # PARASITICS
-# Extracted again with the platform's rules, as the final stage does.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extracted again with the platform's rules, as the final stage does, but in a
+# session of its own on a copy of the renamed database: the extractor rewrites
+# every wire's encoding, and the router, run after an extraction in the same
+# session, met 850,000 violations a third of the way through its first pass.
 file mkdir $::env(ECO_RESULTS)
-write_spef $::env(ECO_RESULTS)/6_eco_input.spef
+write_db $::env(ECO_RESULTS)/6_eco_renamed.odb
+set script [open $::env(ECO_RESULTS)/6_eco_extract.tcl w]
+puts $script "read_db $::env(ECO_RESULTS)/6_eco_renamed.odb"
+puts $script "define_process_corner -ext_model_index 0 X"
+puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $script "write_spef $::env(ECO_RESULTS)/6_eco_input.spef"
+close $script
+set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+exec $openroad -no_init -no_splash -exit -threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}] $::env(ECO_RESULTS)/6_eco_extract.tcl \
+  > $::env(ECO_RESULTS)/6_eco_extract.log 2>@1
+if {![file exists $::env(ECO_RESULTS)/6_eco_input.spef]} {
+  utl::error FLW 758 "The extraction wrote no SPEF; see 6_eco_extract.log."
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_RESULTS)/6_eco_input.spef
 }
