@@ -123,6 +123,74 @@ cases marked S. The plan and the interface specification carry every fix below.
        STATUS.BUSY is set, so a staged entry is written whole.
      - Bench run ``test=apb_reset``
 
+Runs for the findings
+---------------------
+
+Each figure below comes from the second route, built from a clean checkout and
+signed off after the timing ECO at commit 5aedb24 (run record of the second
+route), unless it says otherwise.
+
+R5, tracks along the strip. Global route had no overflow on any layer; usage
+before repair was M2 26.4%, M3 30.5%, M4 21.0%, M5 12.9%, M6 24.9% and M7 0.8%.
+The routed design has 610 mm of wire, 130 mm of it on M6 along the strip, and
+no routing violation.
+
+R6, macro power. The sign-off power run (88.2 mW at TT on ``test=workload``)
+gives each macro its Liberty power, and the limits add 0.3, 2.3 or 6.3 mW.
+``make macro-power`` adds the two for each instance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Liberty (mW)
+     - Added (mW)
+     - Total (mW)
+     - Planned (mW)
+   * - 4 fakeram_256x64 (mode/head)
+     - 2.711 to 2.759
+     - 0.3
+     - 3.011 to 3.059
+     - 3
+   * - 9 fakeram_256x128 (key, age, source list)
+     - 2.711 to 2.889
+     - 2.3
+     - 5.011 to 5.189
+     - 5
+   * - 1 fakeram7_256x256 (source address)
+     - 2.944
+     - 6.3
+     - 9.244
+     - 9
+   * - All 14
+     -
+     -
+     - 66.8
+     - 66
+
+Every macro lies within 10% of its figure; the macros draw 66.8 of the 88.2 mW,
+not the 104 mW that the double count would have modelled.
+
+R7, drop with the bump feed model. The first route read 2.55% on VDD and 2.03%
+on VSS at 88.1 mW. The second route reads 12.4% and 15.8%, worst at the macros,
+and misses the 3% limit. Its grid stops the M8 straps 1 um beside each macro,
+which removed the short of the first route, so a macro's supply straps now reach
+M9 only through the macro grid's single-cut stacks. That is the likely cause; it
+is open and listed in the pending file.
+
+R10, early SRAM clock. Every SRAM clock leads the mean register arrival by 51 to
+82 ps at FF and 69 to 116 ps at SS (``make clock-report``), against at least
+35 ps at FF. Hold at FF at the inputs of every macro is met, the worst being
++30.0 ps at ``u_way2.u_mh`` ``wd_in[0]``; hold over the whole design is +6.6 ps
+at FF, +15.4 ps at TT and +6.8 ps at SS.
+
+R11, base slack and its spread. Setup slack at 960 MHz is +25.6 ps at SS. Of
+19,056 timed endpoints none lies below 20 ps, 11 lie between 20 and 30 ps, 31
+between 30 and 40, 29 between 40 and 50, 14 between 50 and 60, and 18,971 at
+60 ps or more. The 85 endpoints under 60 ps are what the 1.0 GHz ECO must find
+beyond the flow's margin: at 41.7 ps of raise, at least the 42 endpoints under
+40 ps would fail, by up to 16.1 ps, before the ECO repairs them.
+
 Checked and found sound
 -----------------------
 

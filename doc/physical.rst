@@ -361,6 +361,16 @@ worst VDD point is a clock buffer in the select channel, between the two rows
 of bumps. That is more than the estimate above, and it leaves less than half a
 point of the 3% for the 1.0 GHz revision.
 
+The second route stops the M8 straps 1 um beside each macro, which removed the
+first route's VDD to VSS short where a strap of one net crossed the other net's
+via stacks onto a macro. Its drop is 86.8 mV (12.4%) on VDD at ``u_way3.u_key``
+and 110.7 mV (15.8%) on VSS at ``u_way2.u_mh``, at 88.2 mW, worst at the macros.
+Without the M8 straps, a macro's M4 supply straps reach M9 only through the
+macro grid's stacks, which have one cut a level (``-max_rows 1 -max_columns 1``).
+That is the likely cause, inferred and not yet tried: the next grid gives the
+macro stacks more cuts, or runs M8 straps over the macros on the rail of their
+own net only. The miss is open.
+
 Clock tree
 ----------
 
@@ -393,7 +403,9 @@ placement estimate, and those two SRAMs lagged the registers at FF, which cost
 arrives early enough for a local tap, which is why the long branches are
 repeated lines. On the second build every branch landed in the window at the
 first pass, with leads of 44 to 81 ps at FF and 66 to 117 ps at SS in the
-placement estimate.
+placement estimate. On the routed and extracted second build, after the ECO,
+the leads were 51 to 82 ps at FF and 69 to 116 ps at SS, and the worst hold at
+an SRAM input was +30.0 ps at FF.
 
 Clock leaf nets of flops spread wider than 70 um get a BUFx16f driver instead of
 the BUFx12. The first routed tree had a leaf of one walk context's gated clock
@@ -413,7 +425,9 @@ at SS the spread of setup slack over every timed endpoint in 10 ps bins up to
 60 ps. It fails where an SRAM leads by less than 35 ps at FF or where an SRAM
 input misses hold. On the first routed design the registers had a mean insertion delay of
 424 ps at SS and 273 ps at FF, with 106 and 90 ps of skew, and the port
-registers lay within 57 ps of each other.
+registers lay within 57 ps of each other. On the second build after the ECO
+the means were 409 ps at SS and 267 ps at FF, with 129 and 100 ps of skew over
+all registers.
 
 Routing and the final stage
 ---------------------------
@@ -441,16 +455,37 @@ Timing ECO
 
 The flow repairs hold at SS and FF on estimated parasitics, so the extracted
 database can keep hold misses of a few ps, at TT too, and pins just over the
-slew limit. ``make eco`` (``flow/eco.tcl``) repairs them on the routed database.
-It reads ``6_final.odb`` with the extracted SPEF at SS, TT and FF, removes the
-fill, repairs slew and load with 10% of margin and hold with 5 ps at all three
-corners, and leaves setup alone. Every cell that kept its master is locked while
-the new and resized cells are legalized, only their nets lose their wires, and
-global and detailed routing run incrementally before the fill goes back. The
-result is the fill stage of the flow variant ``eco``, whose final stage extracts,
-reports and streams it like the base. Sign-off and the project's checks read
-``results/asap7/mgt/eco/6_final.odb`` and its GDS.
+slew limit. ``make eco`` (``flow/eco.tcl``) repairs them on the routed database,
+with SS, TT and FF loaded:
 
+1. Nets that bear the name of an instance are renamed. The repeaters of the
+   SRAM clock lines and their output nets are named alike by
+   ``flow/post_cts.tcl``; the sign-off's netlist reader stops on such a pair,
+   and a SPEF read leaves the net without parasitics.
+2. A copy of the renamed database is extracted with the platform's rules in an
+   openroad session of its own, since the extractor rewrites the encoding of
+   the wires that it reads, and the ECO reads only the SPEF.
+3. Filler and decap cells are taken out and their places recorded.
+4. A register clock pin over 70 ps of slew at SS moves to the nearest leaf net
+   of its own clock, and a register on a request or result port path whose clock
+   comes more than 40 ps before the mean register arrival at SS gets BUFx2 at
+   its clock pin.
+5. Slew and load are repaired with 10% of margin and hold with 5 ps at all
+   three corners; setup is left alone.
+6. Every cell that kept its master is locked while the new and resized cells
+   are legalized.
+7. Each filler or decap cell goes back to its old place unless a new or moved
+   cell overlaps it, and the free sites left are filled row by row with plain
+   fillers.
+8. Only the nets of new, resized or moved pins lose their wires, and global and
+   detailed routing run incrementally.
+
+The result is the fill stage of the flow variant ``eco``, whose final stage
+extracts, reports and streams it like the base. Sign-off and the project's
+checks read ``results/asap7/mgt/eco/6_final.odb`` and its GDS. On the second
+route the stage added 442 cells, rerouted 866 nets and took 31 minutes; the
+run record of the second route gives the figures and the three failed versions
+that came before it.
 
 Scan
 ----

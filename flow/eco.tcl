@@ -44,8 +44,9 @@ set_wire_rc -clock -layer M5
 # PARASITICS
 # Extracted again with the platform's rules, as the final stage does, but in a
 # session of its own on a copy of the renamed database: the extractor rewrites
-# every wire's encoding, and the router, run after an extraction in the same
-# session, met 850,000 violations a third of the way through its first pass.
+# the encoding of the wires in the database that it reads, and the router, run
+# after an extraction in the same session, met 850,000 violations a third of the
+# way through its first pass.
 file mkdir $::env(ECO_RESULTS)
 write_db $::env(ECO_RESULTS)/6_eco_renamed.odb
 set script [open $::env(ECO_RESULTS)/6_eco_extract.tcl w]
@@ -83,9 +84,8 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # The filler and decap cells are taken out so that new cells find room, and each
-# is put back later where no new or moved cell stands. Filling the rows anew
-# instead put decap cells under wires that were routed beside other cells, and the
-# router then met two million violations and stopped.
+# is put back later where no new or moved cell stands, so that the wires routed
+# around the old decap cells find them where they were.
 set fillers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {

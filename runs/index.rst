@@ -72,7 +72,21 @@ clock tree is with ideal clocks. Area counts cells, taps and macros.
      - 0
      - 2
      - 24,762
+   * - :doc:`route_second`
+     - Frozen RTL, clean checkout, SRAM clock branches, timing ECO
+     - Timing ECO on the final database and whole sign-off
+     - +25.6
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 24,815
 
 Function checks:
 
 - :doc:`bench_first`: bench, coverage and two mutant draws at 8 contexts.
+
+Decisions:
+
+- :doc:`rtl_freeze`: the RTL freeze and the outline fixed from the frozen
+  netlist's areas.
