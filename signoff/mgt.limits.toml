@@ -76,3 +76,11 @@ min = 996
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 9
+
+# OUTLINE, FIXED AT RTL FREEZE
+# Die 454.896 x 105.840 um around a 450.576 x 101.520 um core: the frozen netlist's
+# cells and the 14 macros at 52% starting utilization in a strip of about 4.5:1.
+[[goal]]
+figure = "die_area_um2"
+min = 48140
+max = 48150
