@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through the design and
 reported faults that they could show. A second reading of the plan added the
-cases marked S. The plan and the interface specification carry every fix below.
+cases marked S. The change of the power grid for the third route was reviewed
+the same way, with the requirements, the plan and the change, and gave the
+cases marked G. The plan and the interface specification carry every fix below.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +124,51 @@ cases marked S. The plan and the interface specification carry every fix below.
      - Writes to the staging registers and to CMD are refused while
        STATUS.BUSY is set, so a staged entry is written whole.
      - Bench run ``test=apb_reset``
+   * - G1
+     - With the M8 straps run across the macros, a macro stack whose M8 pad
+       comes within 0.04 um of a strap of the other net shorts or breaks
+       spacing, as on the first route.
+     - Serious
+     - Such stacks are taken out, judged by the extent of their own M8 shapes.
+     - Sign-off ``drc``, ``lvs`` and ``routing`` on the third route
+   * - G2
+     - A stack whose pad lies 6 to 36 nm from a strap of its own net, or sticks
+       out of it, breaks M8 spacing or minimum step (110 and 125 stacks in the
+       first version of the grid change).
+     - Serious
+     - A stack that only grazes a strap of its own net is taken out too.
+     - Sign-off ``drc`` on the third route
+   * - G3
+     - Over the macros, a stack's single V8 cut inside an M8 strap keeps pdngen
+       from putting its 42-cut array at that crossing, and 145 crossings had no
+       via at all.
+     - Moderate
+     - A stack that lies wholly inside a strap of its own net loses its V8 cut,
+       so pdngen puts the full array there (606 arrays against 288).
+     - Drop estimate at placement and sign-off ``ir`` on the third route
+   * - G4
+     - The pruning takes out the same M4 supply strap in every column, so 16% of
+       each macro's M4 straps have no stack of their own.
+     - Minor
+     - None. Each strap is part of one pin of the macro, which joins them
+       inside, and the drop cost of the missing stacks is under 1 mV.
+     - Sign-off ``grid`` and ``ir`` on the third route
+   * - G5
+     - The lateral feed from the bumps to the end macros is the weakest link.
+       A model without the real bump places put VSS at ``u_way0.u_key`` at up
+       to 4% on the new grid.
+     - Serious
+     - None beyond G3. With the sign-off's own feed points the drop was
+       estimated at placement at 1.86% (VDD) and 2.04% (VSS), at 79.6 mW.
+     - Sign-off ``ir`` on the third route
+   * - G6
+     - Each M6 pad of a stack blocks four M6 tracks, not two, so 942 to 945 of
+       the 1,313 M6 tracks over a macro are usable at a stack column, not
+       1,090.
+     - Minor
+     - The track table is corrected. The busiest cut needs 518 of about 1,305
+       tracks at 75% use.
+     - Global route overflow on the third route
 
 Runs for the findings
 ---------------------

@@ -168,7 +168,7 @@ carry power only. We count the free tracks along the strip at a cut as follows.
      - 84.0
      - 0.064
      - 1,312
-     - 1,090, less the pads of the macro supply stacks
+     - 942 at a column of macro supply stacks
    * - M6 in the band
      - 16.4
      - 0.064
@@ -188,7 +188,7 @@ carry power only. We count the free tracks along the strip at a cut as follows.
      -
      -
      -
-     - 1,888, or about 1,420 at 75% use
+     - 1,740, or about 1,305 at 75% use
 
 The buses that cross each cut follow from the pipeline. The key bus (128 key bits,
 8 index bits and 4 controls) runs from the select channel to the ways. Each way
@@ -207,52 +207,51 @@ register and to the east end, and a few counter events and credits (12) come bac
      - S4 word
      - CPU, maintenance, configuration, events
      - Total
-     - Share of 1,420
+     - Share of 1,305
    * - APB to way 0
      - 0
      - 0
      - 0
      - 165
      - 165
-     - 12%
+     - 13%
    * - Way 0 to way 1
      - 140
      - 49
      - 0
      - 159
      - 348
-     - 25%
+     - 27%
    * - Way 1 to select
      - 140
      - 98
      - 0
      - 159
      - 397
-     - 28%
+     - 30%
    * - Select to way 2
      - 140
      - 98
      - 115
      - 165
      - 518
-     - 36%
+     - 40%
    * - Way 2 to way 3
      - 140
      - 49
      - 115
      - 165
      - 469
-     - 33%
+     - 36%
    * - Way 3 to the east end
      - 0
      - 0
      - 115
      - 165
      - 280
-     - 20%
+     - 21%
 
-The busiest cut, east of the select channel, uses a little over a third of the
-tracks.
+The busiest cut, east of the select channel, uses 40% of the tracks.
 Global routing with no overflow is the check of this table.
 
 Power grid
@@ -287,11 +286,30 @@ and leave them without a stack, so each M8 strap is only 0.32 um wide and is
 centred on a rail of its own net, which leaves the neighbouring rails 0.27 um away
 free for their stacks. The pdngen tool tries to repair such narrow straps as
 channels and fails, so ``flow/pdn.tcl`` draws the M8 straps itself and lets
-pdngen add only their vias to M9. The stacks from M9 down to the macros' M4
-straps are built before that, so the M8 straps stop 1 um beside each macro. An
-M8 strap across a macro would cross the stacks of the other net and short the
-two rails. Vias between M8 and M9 have a cut pitch of
+pdngen add only their vias to M9. Vias between M8 and M9 have a cut pitch of
 0.114 um, since the default arrays break the via spacing rule.
+
+The M8 straps run the full width of the core, across the macros too, since the
+bumps feed only the M9 straps under them and the M8 straps carry the current
+sideways to the others. Over a macro, the stacks from M9 down to its M4 straps
+are built first, and each is then judged by the extent of its own M8 shapes
+against the straps:
+
+- a stack that comes within 0.04 um of a strap of the other net is taken out,
+  so no stack can short the rails;
+- a stack that lies wholly inside a strap of its own net keeps its landing on
+  M8 but loses its single V8 cut, so that pdngen puts a full array of up to 42
+  cuts at that crossing of M8 and M9;
+- a stack that only grazes a strap of its own net is taken out, since it would
+  leave a notch below the spacing and step rules;
+- every other stack stays as it is.
+
+On the third route's floorplan 3,006 stacks stay clear of the straps, 338 lie
+inside a strap of their own net and 805 are taken out, and there are 606 full
+arrays between M8 and M9 over the macros. The rule depends only on height, so
+the same M4 strap loses its stack in every column, and about 16% of each
+macro's M4 straps have no stack of their own. Each is part of one pin of the
+macro, which joins them inside.
 
 The pitch is derived from the current. The block draws 110 to 130 mW at the
 typical corner, including about 66 mW of macros. The grid is frozen before the
@@ -317,17 +335,19 @@ V7 and 6.3 ohm for V8), and 0.4 ohm a square on M8 and M9.
    * - Mesh, 2.7 ohm a square on M9 and 4.1 on M8, fed by 16 um bump contacts every 50 um
      - I R\ :sub:`sq` ln(a / d) / 2 pi, I = 10.6 mA
      - 6.4
-   * - Stacks from M4 to M9 on a 256x64 macro (46.3 ohm, 54 stacks under one strap)
+   * - Stacks from M4 to M9 on a 256x64 macro (46.3 ohm, about 45 stacks under one strap)
      - I R
-     - 3.8
+     - 4.8
    * - Worst path, macro supply
      -
-     - 10.2
+     - 11.2
 
-The worst path stays under half of the 21 mV budget. The margin covers the drop
-inside the macros, which their abstract does not show, and the feed model, which
-depends on the bump contacts that the integration notes describe. The sign-off
-drop check, with the chip's bumps as feed points, is the measurement.
+One cut a level is enough for the macro stacks. A 256x64 macro under one strap
+of each net draws 4.3 mA through about 45 stacks, or 95 uA a stack and 4.4 mV
+across its 46.3 ohm. A 256x128 draws 7.1 mA through 90 to 180 stacks, and the
+256x256 12.9 mA through about 280, less than that a stack. A second cut would
+take a second M5 and M7 track at every stack and two more cuts on V4 to V8 that
+the deck would have to accept.
 
 The sign-off drop check feeds each rail where the chip's bumps land on the
 block. We model a square grid of 16 um pads at a pitch of 50 um for each rail,
@@ -355,21 +375,12 @@ density over the block.
      - 1 or 2
      - 130
 
-The first sign-off measured 17.8 mV (2.55%) on VDD and 14.2 mV (2.03%) on VSS
-with these feed points, at the workload's 88 mW at the typical corner. The
-worst VDD point is a clock buffer in the select channel, between the two rows
-of bumps. That is more than the estimate above, and it leaves less than half a
-point of the 3% for the 1.0 GHz revision.
-
-The second route stops the M8 straps 1 um beside each macro, which removed the
-first route's VDD to VSS short where a strap of one net crossed the other net's
-via stacks onto a macro. Its drop is 86.8 mV (12.4%) on VDD at ``u_way3.u_key``
-and 110.7 mV (15.8%) on VSS at ``u_way2.u_mh``, at 88.2 mW, worst at the macros.
-Without the M8 straps, a macro's M4 supply straps reach M9 only through the
-macro grid's stacks, which have one cut a level (``-max_rows 1 -max_columns 1``).
-That is the likely cause, inferred and not yet tried: the next grid gives the
-macro stacks more cuts, or runs M8 straps over the macros on the rail of their
-own net only. The miss is open.
+``scripts/drop_estimate.tcl`` computes the drop on any database from placement
+on, with these feed points, the planned macro powers and the cell powers of an
+earlier sign-off power report, and ``scripts/drop_path.py`` follows the worst
+point back to its feed point, layer by layer. Grid versions are judged with them
+at placement. The run record of the third route gives the cause of the second
+route's miss, the versions tried and the figures.
 
 Clock tree
 ----------

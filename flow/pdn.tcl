@@ -33,12 +33,14 @@ add_pdn_connect -grid srams -layers {M4 M9} -max_rows 1 -max_columns 1
 
 pdngen
 
-# M8 MESH
-# M8 runs along the rails, so a strap there would shadow the rails of the other net
-# from their stacks. Each M8 strap is narrow and centred on a rail of its own net,
-# VDD on odd and VSS on even multiples of 0.27 um above the core edge. pdngen repairs
-# channels under such straps and fails, so we draw them here and let pdngen add only
-# the vias to M9.
+# MACRO STACKS UNDER THE M8 STRAPS
+# The M8 straps below run across the macros too, so each macro stack is checked
+# against them by the extent of its own M8 shapes. A stack whose M8 comes within
+# the M8 spacing of a strap of the other net is taken out. One that lies wholly
+# inside a strap of its own net keeps its M8 landing but loses its single V8 cut,
+# so that pdngen puts a full via array at that crossing of M8 and M9. One that
+# only grazes a strap of its own net would leave a notch, and is taken out too.
+# Every stack that stays lands only on straps of its own net.
 set block [ord::get_db_block]
 set m8 [[ord::get_db_tech] findLayer M8]
 set dbu [$block getDbUnitsPerMicron]
@@ -46,41 +48,117 @@ set core [$block getCoreArea]
 set half_width [expr {round(0.16 * $dbu)}]
 set rail_pitch [expr {round(0.27 * $dbu)}]
 set strap_pitch [expr {round(3.24 * $dbu)}]
+set m8_spacing [expr {round(0.04 * $dbu)}]
+set first_rail {VDD 3 VSS 8}
+set other_net {VDD VSS VSS VDD}
+set small [expr {round(0.2 * $dbu)}]
 
-# The stacks from M9 down to the macros' M4 straps already stand when the M8 straps
-# are drawn, and an M8 strap of the other net across a macro shorted them. The
-# straps therefore stop 1 um beside each macro, where the macro grid's halo ends.
-set keep_out [expr {round(1.0 * $dbu)}]
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
-                              [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]]
+    lappend macro_boxes [$inst getBBox]
   }
 }
-set macro_boxes [lsort -integer -index 0 $macro_boxes]
 
-foreach net_name {VDD VSS} first_rail {3 8} {
-  set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
-  set y [expr {[$core yMin] + $first_rail * $rail_pitch}]
-  while {$y + $half_width <= [$core yMax]} {
-    set bottom [expr {$y - $half_width}]
-    set top [expr {$y + $half_width}]
-    set x [$core xMin]
-    foreach box $macro_boxes {
-      lassign $box left low right high
-      if {$low >= $top || $high <= $bottom || $right <= $x} {
+# The nearest M8 strap of a net to a height, as its lower and upper edge
+proc nearest_strap {first pitch half_width y} {
+  set centre [expr {$first + round(double($y - $first) / $pitch) * $pitch}]
+  return [list [expr {$centre - $half_width}] [expr {$centre + $half_width}]]
+}
+set first_strap [dict create]
+foreach net_name {VDD VSS} {
+  dict set first_strap $net_name [expr {[$core yMin] + [dict get $first_rail $net_name] * $rail_pitch}]
+}
+
+set removed 0
+set inside 0
+set clear 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set stacks [dict create]
+    foreach box [$swire getWires] {
+      # pdngen pads a stack with small patches on M5 to M8, centred on its vias.
+      if {![$box isVia] && ([$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ni {M5 M6 M7 M8}
+          || [$box getDX] > $small || [$box getDY] > $small)} {
         continue
       }
-      if {$left > $x} {
-        odb::dbSBox_create $swire $m8 $x $bottom $left $top STRIPE
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach macro $macro_boxes {
+        if {$x > [$macro xMin] && $x < [$macro xMax] && $y > [$macro yMin] && $y < [$macro yMax]} {
+          dict lappend stacks [list $x $y] $box
+          break
+        }
       }
-      set x $right
     }
-    if {$x < [$core xMax]} {
-      odb::dbSBox_create $swire $m8 $x $bottom [$core xMax] $top STRIPE
+
+    dict for {place boxes} $stacks {
+      # Extent of the stack's M8 shapes, and its V8 cuts
+      set low 1e12
+      set high -1e12
+      set cuts {}
+      foreach box $boxes {
+        if {![$box isVia]} {
+          if {[[$box getTechLayer] getName] eq "M8"} {
+            set low [expr {min($low, [$box yMin])}]
+            set high [expr {max($high, [$box yMax])}]
+          }
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          continue
+        }
+        lassign [$box getViaXY] via_x via_y
+        foreach shape [$via getBoxes] {
+          set layer [[$shape getTechLayer] getName]
+          if {$layer eq "M8"} {
+            set low [expr {min($low, $via_y + [$shape yMin])}]
+            set high [expr {max($high, $via_y + [$shape yMax])}]
+          } elseif {$layer eq "V8"} {
+            lappend cuts $box
+          }
+        }
+      }
+      if {$high < $low} {
+        continue
+      }
+
+      set y [lindex $place 1]
+      lassign [nearest_strap [dict get $first_strap [dict get $other_net $net_name]] $strap_pitch $half_width $y] \
+        other_low other_high
+      lassign [nearest_strap [dict get $first_strap $net_name] $strap_pitch $half_width $y] own_low own_high
+      set other_gap [expr {max($other_low - $high, $low - $other_high)}]
+      set own_gap [expr {max($own_low - $high, $low - $own_high)}]
+      if {$other_gap < $m8_spacing || ($own_gap < $m8_spacing && ($low < $own_low || $high > $own_high))} {
+        foreach box $boxes {
+          odb::dbSBox_destroy $box
+        }
+        incr removed
+      } elseif {$low >= $own_low && $high <= $own_high} {
+        foreach box [lsort -unique $cuts] {
+          odb::dbSBox_destroy $box
+        }
+        incr inside
+      } else {
+        incr clear
+      }
     }
+  }
+}
+utl::report "Macro supply stacks: $clear clear of the M8 straps, $inside inside a strap of their own net, $removed taken out"
+
+# M8 MESH
+# M8 runs along the rails, so a strap there would shadow the rails of the other net
+# from their stacks. Each M8 strap is narrow and centred on a rail of its own net,
+# VDD on odd and VSS on even multiples of 0.27 um above the core edge, and runs the
+# full width of the core, over the macros too. pdngen repairs channels under such
+# straps and fails, so we draw them here and let pdngen add only the vias to M9.
+foreach net_name {VDD VSS} {
+  set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+  set y [dict get $first_strap $net_name]
+  while {$y + $half_width <= [$core yMax]} {
+    odb::dbSBox_create $swire $m8 [$core xMin] [expr {$y - $half_width}] [$core xMax] [expr {$y + $half_width}] STRIPE
     incr y $strap_pitch
   }
 }
