@@ -1,5 +1,8 @@
 # CLOCKS
-set clk_period 1041.7
+# The 1.0 GHz revision sets clk_period before this file is read.
+if {![info exists clk_period]} {
+  set clk_period 1041.7
+}
 set apb_period 8000.0
 
 create_clock -name clk -period $clk_period [get_ports clk]

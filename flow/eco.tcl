@@ -1,9 +1,8 @@
 # TIMING ECO ON THE ROUTED DATABASE
 # Run by 'make eco' through the flow's 'run' target, with the slow, typical and
-# fast corners loaded. It reads the final database, renames nets that bear an
-# instance's name, extracts the layout again, repairs what is left of slew, load
-# and hold at every corner, places only the new and resized cells, refills,
-# reroutes only their nets, and writes the result as the fill stage of the flow
+# fast corners loaded. It reads the final database, extracts the layout again in a
+# session of its own, repairs what is left of slew, load and hold at every corner,
+# places only the new and resized cells, refills, reroutes only their nets, and writes the result as the fill stage of the flow
 # variant 'eco', whose final stage then extracts and streams it again. Sign-off
 # reads that variant.
 #
@@ -16,25 +15,19 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 # NET NAMES
-# The repeaters of the SRAM clock lines and their output nets were built with the
-# same names. A SPEF names both through one name map, and the timer then leaves
-# those nets without parasitics: on the second route the sign-off found 19 such
-# nets unannotated, gave the SRAM clocks no wire delay and read a hold miss at SS
-# that the layout does not have. Every net that bears the name of an instance is
-# renamed here, before the layout is extracted again.
+# A SPEF names nets and instances through one name map, so a net that bears an
+# instance's name is left without parasitics by the timer. The clock tree stage
+# names its nets apart, and a database that breaks the rule is refused here.
 set block [ord::get_db_block]
 set instance_names {}
 foreach inst [$block getInsts] {
   dict set instance_names [$inst getName] 1
 }
-set renamed 0
 foreach net [$block getNets] {
   if {[dict exists $instance_names [$net getName]]} {
-    $net rename "[$net getName]_net"
-    incr renamed
+    utl::error FLW 752 "Net [$net getName] bears the name of an instance."
   }
 }
-utl::info FLW 752 "Renamed $renamed nets that bore an instance's name."
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -43,14 +36,14 @@ set_wire_rc -clock -layer M5
 
 # PARASITICS
 # Extracted again with the platform's rules, as the final stage does, but in a
-# session of its own on a copy of the renamed database: the extractor rewrites
+# session of its own on a copy of the database: the extractor rewrites
 # the encoding of the wires in the database that it reads, and the router, run
 # after an extraction in the same session, met 850,000 violations a third of the
 # way through its first pass.
 file mkdir $::env(ECO_RESULTS)
-write_db $::env(ECO_RESULTS)/6_eco_renamed.odb
+write_db $::env(ECO_RESULTS)/6_eco_input.odb
 set script [open $::env(ECO_RESULTS)/6_eco_extract.tcl w]
-puts $script "read_db $::env(ECO_RESULTS)/6_eco_renamed.odb"
+puts $script "read_db $::env(ECO_RESULTS)/6_eco_input.odb"
 puts $script "define_process_corner -ext_model_index 0 X"
 puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
 puts $script "write_spef $::env(ECO_RESULTS)/6_eco_input.spef"
@@ -150,16 +143,16 @@ foreach pin $slow_pins {
   utl::info FLW 754 "[get_full_name $pin]: slew [format %.1f $slew] ps on [$net getName], moved to [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver."
 }
 
-# A register on a port path whose clock arrives more than 40 ps before the mean
-# register arrival at SS, against the limit of 52 ps (5% of the period), gets
-# buffers at its clock pin: on the second route five walk-context registers came
-# 53 to 64 ps early. Each BUFx2 adds about 15 ps at SS.
+# A register on a port path, a scan chain end too, whose clock arrives more than
+# 40 ps before the mean register arrival at SS, against the limit of 52 ps (5% of
+# the period), gets buffers at its clock pin. The clock tree stage balances these
+# registers, and this catches what routing moved. Each BUFx2 adds about 15 ps at SS.
 sta::worst_slack_cmd max
 set mean [mean_clock_arrival clk slow]
-set request_inputs [get_ports -filter "direction == input" {req_* res_*}]
-set result_outputs [get_ports -filter "direction == output" {req_* res_*}]
-set port_cells [lsort -unique [concat [get_fanout -from $request_inputs -endpoints_only -flat -only_cells] \
-  [get_fanin -to $result_outputs -startpoints_only -flat -only_cells]]]
+set data_inputs [get_ports -filter "direction == input" {req_* res_* scan_in*}]
+set data_outputs [get_ports -filter "direction == output" {req_* res_* scan_out*}]
+set port_cells [lsort -unique [concat [get_fanout -from $data_inputs -endpoints_only -flat -only_cells] \
+  [get_fanin -to $data_outputs -startpoints_only -flat -only_cells]]]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set delayed 0
 foreach cell $port_cells {
@@ -198,6 +191,15 @@ foreach cell $port_cells {
   incr delayed
 }
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+
+# SETUP MARGIN
+# The flow repairs setup with a margin of 60 ps on estimated parasitics, and the
+# routed, extracted layout kept 85 endpoints between 20 and 60 ps at SS on the
+# second route, mostly result ports behind the reset synchronizer's fanout tree.
+# They are repaired here to the same margin, ahead of hold, so that hold buffers
+# are sized against the final data paths.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning -verbose
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # PLACEMENT OF THE NEW AND RESIZED CELLS

@@ -142,7 +142,7 @@ final: route
 # it again. Sign-off and the project's checks read the variant's final database.
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/mgt/eco
 ECO_INPUTS = $(FLOW_STAMPS)/final \
-  $(FLOW_PROJECT)/flow/config.mk@ECO \
+  $(FLOW_PROJECT)/flow/config.mk@ECO,REPAIR \
   $(FLOW_PROJECT)/flow/eco.tcl
 
 eco: final
@@ -188,9 +188,10 @@ clock-report:
 	done
 
 # LAYOUT PICTURE
+# Drawn from the final database in OpenROAD's Python, which also loads the KLayout module.
 layout-image:
-	cd $(FLOW_PROJECT) && $${PYTHON_EXE:-python3} flow/layout_image.py $(ECO_RESULTS)/6_final.gds doc/images/layout.png \
-	  --lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeram7_256x256.lef)
+	cd $(FLOW_PROJECT) && openroad -python -no_init -no_splash -exit \
+	  flow/layout_image.py $(ECO_RESULTS)/6_final.odb doc/images/layout.png
 
 # CI CHECK
 # The globally placed design must be fully constrained, with legal macros and every

@@ -263,7 +263,8 @@ proc build_branch {sram point} {
   foreach position [branch_repeaters $point $pin_x $pin_y] {
     lassign $position x y
     set repeater [odb::dbInst_create $block $repeater_master sram_clock_line_${index}_$stage]
-    set output [odb::dbNet_create $block sram_clock_line_${index}_$stage]
+    # Sign-off reads the layout flat and refuses a net named like an instance.
+    set output [odb::dbNet_create $block sram_clock_line_net_${index}_$stage]
     $output setSigType CLOCK
     [$repeater findITerm A] connect $net
     [$repeater findITerm Y] connect $output
@@ -341,6 +342,117 @@ if {[llength $pending]} {
 close $report
 if {[llength $pending]} {
   utl::warn FLW 733 "SRAM clock taps outside the fast window: [join $pending {, }]"
+}
+
+# PORT REGISTERS
+# A register on a port path must be clocked within 5% of the period of the mean
+# register arrival. The ends of the scan chains count as well, since scan_in and
+# scan_out are timed in functional mode, and a chain can end on a walk-context
+# register under a shallow gated subtree (64 ps early at SS on the second route).
+# Arrivals are taken midway between early and late, as the port budgets take the
+# mean. A register more than 15 ps early gets BUFx2 stages at its clock pin, and
+# one more than 15 ps late moves to the net of its own tree whose driver, within
+# 40 um or else 80 um, brings it nearest the mean. Two passes, since each changes
+# the mean.
+proc slow_arrival {pin} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found clk slow]} {
+    utl::error FLW 735 "No clock arrival at [get_full_name $pin] at the slow corner."
+  }
+  return [sta::time_sta_ui [dict get $found clk slow]]
+}
+
+set data_inputs [get_ports -filter "direction == input" {req_* res_* scan_in*}]
+set data_outputs [get_ports -filter "direction == output" {req_* res_* scan_out*}]
+set port_pins {}
+foreach cell [lsort -unique [concat [get_fanout -from $data_inputs -endpoints_only -flat -only_cells] \
+                              [get_fanin -to $data_outputs -startpoints_only -flat -only_cells]]] {
+  set pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$pin ne "" && "clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    lappend port_pins $pin
+  }
+}
+set port_reach [expr {round(40.0 * $dbu)}]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delayed 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  sta::worst_slack_cmd max
+  set port_mean [mean_clock_arrival clk slow]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[regexp {^clknet_(?:leaf_)?\d+(?:_\d+)*_(clk_regs|u_.*)$} [$net getName] -> root]} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          lassign [$iterm getAvgXY] found x y
+          dict lappend leaves $root [list $net $x $y [slow_arrival $driver_pin]]
+        }
+      }
+    }
+  }
+  set moved 0
+  set early 0
+  set late 0
+  foreach pin $port_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    set offset [expr {[slow_arrival $pin] - $port_mean}]
+    set early [expr {min($early, $offset)}]
+    set late [expr {max($late, $offset)}]
+    if {$offset < -15.0} {
+      set count [expr {max(1, int(round((-$offset - 5.0) / 15.0)))}]
+      $iterm disconnect
+      lassign [$inst getLocation] x y
+      for {set stage 0} {$stage < $count} {incr stage} {
+        set buffer [odb::dbInst_create $block $delay_master port_clock_delay_${delayed}_$stage]
+        set output [odb::dbNet_create $block port_clock_delay_net_${delayed}_$stage]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net $output
+      }
+      $iterm connect $net
+      utl::info FLW 736 "[get_full_name $pin]: [format %.1f [expr {-$offset}]] ps early at SS, $count BUFx2 added."
+      incr delayed
+    } elseif {$offset > 15.0 && [regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> root]} {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set wire 0.0
+      foreach leaf [dict get $leaves $root] {
+        if {[lindex $leaf 0] eq $net} {
+          set wire [expr {$offset + $port_mean - [lindex $leaf 3]}]
+        }
+      }
+      set best ""
+      set best_offset $offset
+      foreach reach [list $port_reach [expr {2 * $port_reach}]] {
+        foreach leaf [dict get $leaves $root] {
+          lassign $leaf candidate x y arrival
+          set estimate [expr {$arrival + $wire - $port_mean}]
+          if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach && abs($estimate) < abs($best_offset) - 5.0} {
+            set best $candidate
+            set best_offset $estimate
+          }
+        }
+        if {$best ne ""} {
+          break
+        }
+      }
+      if {$best ne ""} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+      } else {
+        utl::warn FLW 738 "[get_full_name $pin]: [format %.1f $offset] ps late at SS, no earlier leaf within reach."
+      }
+    }
+  }
+  utl::info FLW 739 "Pass $pass, [llength $port_pins] port registers from [format %.1f $early] to\
+    [format %+.1f $late] ps of the mean at SS: $delayed delayed so far, $moved moved to an earlier leaf."
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 # TIMING REPAIR

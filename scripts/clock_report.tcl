@@ -73,11 +73,14 @@ foreach pin [all_registers -clock clk -clock_pins] {
   }
 }
 
+# Registers on port paths: every register that a data input reaches or that reaches
+# an output, the scan chain ends too, since scan_in and scan_out are timed in
+# functional mode.
+set data_inputs [get_ports -filter "direction == input" {req_* res_* scan_in*}]
+set data_outputs [get_ports -filter "direction == output" {req_* res_* scan_out*}]
 set port_cells {}
-set request_inputs [get_ports -filter "direction == input" {req_* res_*}]
-set result_outputs [get_ports -filter "direction == output" {req_* res_*}]
-foreach cell [concat [get_fanout -from $request_inputs -endpoints_only -flat -only_cells] \
-                    [get_fanin -to $result_outputs -startpoints_only -flat -only_cells]] {
+foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -flat -only_cells] \
+                    [get_fanin -to $data_outputs -startpoints_only -flat -only_cells]] {
   lappend port_cells [get_full_name $cell]
 }
 set port_registers {}
@@ -102,8 +105,22 @@ puts ""
 puts "Clock insertion delay of clk at the $corner corner, [file tail $database], $parasitics"
 puts [format "%-22s %6s %9s %9s %9s %9s" leaves count "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]
 set register_mean [summary "all registers" [lmap pin $registers {insertion $pin}]]
-summary "port registers" [lmap pin $port_registers {insertion $pin}]
+set port_mean [summary "port registers" [lmap pin $port_registers {insertion $pin}]]
 summary "SRAM clock pins" [lmap sram $srams {insertion [get_pins $sram/clk]}]
+
+
+# PORT REGISTER SPREAD
+# Registers on port paths must lie near their mean arrival, so the farthest ones are listed.
+set spread {}
+foreach pin $port_registers {
+  lappend spread [list [expr {[insertion $pin] - $port_mean}] [get_full_name $pin]]
+}
+set spread [lsort -real -index 0 $spread]
+puts ""
+puts "Port registers farthest from their mean arrival of [format %.1f $port_mean] ps"
+foreach entry [concat [lrange $spread 0 2] [lrange $spread end-2 end]] {
+  puts [format "%+9.1f ps  %s" {*}$entry]
+}
 
 puts ""
 puts [format "%-34s %16s %12s" "SRAM clock pin" "late arrival (ps)" "ahead (ps)"]
