@@ -3,6 +3,7 @@ SIGNOFF_CORES ?= 8
 PYTHON ?= python3
 
 include flow/flow.mk
+include flow/handoff.mk
 -include tb/bench.mk
 
 .PHONY: check function model-test vectors early signoff scan-shift xcheck xcheck-gates vt-share own-checks macro-power
