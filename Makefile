@@ -3,6 +3,7 @@ SIGNOFF_CORES ?= 8
 PYTHON ?= python3
 
 include flow/flow.mk
+include eco/eco.mk
 include flow/handoff.mk
 -include tb/bench.mk
 
@@ -24,13 +25,19 @@ early: global-place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 # SIGN-OFF
-# Every check runs, and the target fails at the end if any of them failed.
-signoff: eco
+# Both revisions are built first, the base through its timing ECO and the 1.0 GHz
+# revision through its rounds. Every check of both runs, and the target fails at
+# the end if any of them failed.
+signoff: eco eco1g
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || failed=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_DATABASE=$(ECO_RESULTS)/6_final.odb || failed=1; \
 	$(MAKE) --no-print-directory clock-report || failed=1; \
 	$(MAKE) --no-print-directory macro-power || failed=1; \
+	$(MAKE) --no-print-directory signoff-eco1g || failed=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_DATABASE=$(ECO1G_DATABASE) || failed=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_DATABASE=$(ECO1G_DATABASE) CLOCK_PERIOD=1000.0 || failed=1; \
+	$(MAKE) --no-print-directory macro-power SIGNOFF_OUT=$(ECO1G_SIGNOFF_OUT) || failed=1; \
 	exit $$failed
 
 # Each macro's power in the sign-off run against its planned 3, 5 or 9 mW

@@ -180,11 +180,15 @@ report-%:
 # the fast corner, or where an SRAM input misses hold at either corner.
 CLOCK_DATABASE ?= $(ECO_RESULTS)/6_final.odb
 
+CLOCK_PERIOD ?=
+CLOCK_REPORTS ?= $(dir $(subst /results/,/reports/,$(CLOCK_DATABASE)))
+
 clock-report:
+	mkdir -p $(CLOCK_REPORTS)
 	cd $(FLOW_PROJECT) && for corner in slow typical fast; do \
 	  CLOCK_CORNER=$$corner CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_SPEF=$(basename $(CLOCK_DATABASE)).spef \
-	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(FLOW_THREADS) \
-	  -log $(FLOW_REPORTS)/clock_$$corner.rpt -exit scripts/clock_report.tcl || exit 1; \
+	  CLOCK_PERIOD=$(CLOCK_PERIOD) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -log $(CLOCK_REPORTS)/clock_$$corner.rpt -exit scripts/clock_report.tcl || exit 1; \
 	done
 
 # LAYOUT PICTURE

@@ -6,7 +6,11 @@ ECO1G_DATABASE ?= $(FLOW_BUILD)/results/asap7/mgt/eco1g/6_final.odb
 .PHONY: handoff handoff-base handoff-eco1g
 
 # REVISIONS
+# With the default databases the target builds them first; a database given on
+# the command line is only read.
 handoff: handoff-base handoff-eco1g
+handoff-base: $(if $(filter $(ECO_RESULTS)/6_final.odb,$(HANDOFF_BASE_DATABASE)),eco)
+handoff-eco1g: $(if $(filter $(ECO1G_RESULTS)/6_final.odb,$(ECO1G_DATABASE)),eco1g)
 
 handoff-base: HANDOFF_REVISION = base
 handoff-base: HANDOFF_DATABASE = $(HANDOFF_BASE_DATABASE)

@@ -14,6 +14,10 @@ foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_256x256} {
   read_liberty $libraries/$sram.lib
 }
 read_db $database
+# The 1.0 GHz revision gives its period, which the SDC takes when it is set.
+if {[info exists ::env(CLOCK_PERIOD)] && $::env(CLOCK_PERIOD) ne ""} {
+  set clk_period $::env(CLOCK_PERIOD)
+}
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
@@ -168,8 +172,8 @@ foreach sram [lsort $srams] {
 }
 
 # SETUP SLACK SPREAD
-# The ECO revision takes 41.7 ps from every internal path, so the base revision's
-# setup slack is shown in 10 ps bins from 0 to 60 ps at the slow corner.
+# The 1.0 GHz revision takes 41.7 ps from every internal path, so the setup slack
+# is shown in 10 ps bins from 0 to 60 ps at the slow corner.
 if {$corner eq "slow"} {
   set bins [dict create]
   set endpoints 0
