@@ -143,6 +143,29 @@ foreach pin $slow_pins {
   utl::info FLW 754 "[get_full_name $pin]: slew [format %.1f $slew] ps on [$net getName], moved to [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver."
 }
 
+# A clock buffer whose input slew is within the ECO margin of the buffers' limit
+# of 320 ps hangs on a tree net that is too long or too heavy for its driver,
+# which becomes a BUFx24 in place: on the third route the net above eleven leaf
+# buffers, 45 um from its BUFx12 driver, gave five of them 325 ps at SS.
+set stronger {BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set slew_limit [expr {320.0 * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set strengthened {}
+foreach pin [get_pins -quiet {clkbuf_*/A sram_clock_*/A port_clock_delay_*/A}] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $slew_limit} {
+    continue
+  }
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set inst [sta::sta_to_db_inst $driver]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $strengthened [$inst getName]] || ![dict exists $stronger $master]} {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+  dict set strengthened [$inst getName] 1
+  utl::info FLW 759 "[get_full_name $pin]: slew [format %.1f $slew] ps, driver [$inst getName] from $master to [dict get $stronger $master]."
+}
+
 # A register on a port path, a scan chain end too, whose clock arrives more than
 # 40 ps before the mean register arrival at SS, against the limit of 52 ps (5% of
 # the period), gets buffers at its clock pin. The clock tree stage balances these
