@@ -93,16 +93,25 @@ global_route -start_incremental
 # Nets whose pins change here are routed again with those of the repair.
 set clock_nets {}
 
-# A register clock pin whose slew is over 70 ps at SS, about 55 ps at TT against
-# the limit of 60 there, hangs at the end of a long wire of its leaf:
-# u_way2.key_stage[119] read 116 ps at TT 40 um from its leaf buffer. Such a pin
-# moves to the leaf net of the same gated clock whose driver is nearest.
-set slow_pins {}
-foreach pin [all_registers -clock_pins] {
-  set slew [get_property $pin slew_max]
-  if {$slew ne "" && $slew > 70.0 && [get_property $pin direction] eq "input"} {
-    lappend slow_pins $pin
+# Registers on port paths, as the sign-off counts them, scan chain ends included
+sta::worst_slack_cmd max
+set mean [mean_clock_arrival clk slow]
+set data_inputs [get_ports -filter "direction == input" {req_* res_* scan_in*}]
+set data_outputs [get_ports -filter "direction == output" {req_* res_* scan_out*}]
+set port_cells [lsort -unique [concat [get_fanout -from $data_inputs -endpoints_only -flat -only_cells] \
+  [get_fanin -to $data_outputs -startpoints_only -flat -only_cells]]]
+set port_pins {}
+foreach cell $port_cells {
+  set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+  if {$pin ne ""} {
+    dict set port_pins [get_full_name $pin] 1
   }
+}
+
+# Leaf nets by the clock they carry, with their driver's place and arrival at SS
+proc slow_arrival {pin} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict exists $found clk slow] ? [sta::time_sta_ui [dict get $found clk slow]] : ""}]
 }
 set leaves {}
 foreach net [$block getNets] {
@@ -110,37 +119,81 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         lassign [$iterm getAvgXY] found x y
-        dict lappend leaves $root [list $net $x $y]
+        set arrival [slow_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+        if {$arrival ne ""} {
+          dict lappend leaves $root [list $net $x $y $arrival]
+        }
       }
     }
   }
 }
-foreach pin $slow_pins {
+
+# A register clock pin whose slew is over 70 ps at SS, about 55 ps at TT against
+# the limit of 60 there, hangs at the end of a long wire or on a crowded leaf:
+# u_way2.key_stage[119] read 116 ps at TT 40 um from its leaf buffer. A register
+# on a port path more than 35 ps after the mean arrival at SS, against the limit
+# of 52 ps, is late on its leaf. Either moves to another leaf net of the same
+# clock: a port register to the one whose driver, within 30 um, brings it nearest
+# the mean, any other to the one whose driver is nearest. No leaf takes more than
+# four moved pins, since the clock tree stage's balancing crowded one leaf with 48.
+# Each um of wire to the new leaf is taken as 0.1 ps at SS.
+set moves {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew eq ""} {
+    set slew 0.0
+  }
+  set port [dict exists $port_pins [get_full_name $pin]]
+  set arrival [slow_arrival $pin]
+  set offset [expr {$port && $arrival ne "" ? $arrival - $mean : 0.0}]
+  if {$slew > 70.0 || $offset > 35.0} {
+    lappend moves [list $pin $port $slew $offset]
+  }
+}
+set reach [expr {30 * [$block getDbUnitsPerMicron]}]
+set taken {}
+foreach move $moves {
+  lassign $move pin port slew offset
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
   if {![regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> root] || ![dict exists $leaves $root]} {
-    utl::warn FLW 753 "[get_full_name $pin]: slew [format %.1f [get_property $pin slew_max]] ps on net [$net getName], not a leaf net; left alone."
+    utl::warn FLW 753 "[get_full_name $pin]: slew [format %.1f $slew] ps on net [$net getName], not a leaf net; left alone."
     continue
   }
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
-  set best_distance 1e30
+  set best_score 1e30
   foreach leaf [dict get $leaves $root] {
-    lassign $leaf candidate x y
+    lassign $leaf candidate x y arrival
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$candidate ne $net && $distance < $best_distance} {
+    set name [$candidate getName]
+    if {$candidate eq $net || ([dict exists $taken $name] && [dict get $taken $name] >= 4)} {
+      continue
+    }
+    if {$port} {
+      if {$distance > $reach} {
+        continue
+      }
+      set score [expr {abs($arrival + 0.1 * $distance / 1000.0 - $mean)}]
+    } else {
+      set score $distance
+    }
+    if {$score < $best_score} {
       set best $candidate
-      set best_distance $distance
+      set best_score $score
     }
   }
-  if {$best eq ""} {
+  if {$best eq "" || ($port && $slew <= 70.0 && $best_score > $offset - 10.0)} {
     continue
   }
-  set slew [get_property $pin slew_max]
   $iterm disconnect
   $iterm connect $best
+  dict incr taken [$best getName]
   lappend clock_nets [$net getName] [$best getName]
-  utl::info FLW 754 "[get_full_name $pin]: slew [format %.1f $slew] ps on [$net getName], moved to [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver."
+  utl::info FLW 754 "[get_full_name $pin]: slew [format %.1f $slew] ps, [format %+.1f $offset] ps of the mean, on [$net getName], moved to [$best getName]."
 }
 
 # A clock buffer whose input slew is within the ECO margin of the buffers' limit
@@ -171,11 +224,6 @@ foreach pin [get_pins -quiet {clkbuf_*/A sram_clock_*/A port_clock_delay_*/A}] {
 # the period), gets buffers at its clock pin. The clock tree stage balances these
 # registers, and this catches what routing moved. Each BUFx2 adds about 15 ps at SS.
 sta::worst_slack_cmd max
-set mean [mean_clock_arrival clk slow]
-set data_inputs [get_ports -filter "direction == input" {req_* res_* scan_in*}]
-set data_outputs [get_ports -filter "direction == output" {req_* res_* scan_out*}]
-set port_cells [lsort -unique [concat [get_fanout -from $data_inputs -endpoints_only -flat -only_cells] \
-  [get_fanin -to $data_outputs -startpoints_only -flat -only_cells]]]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set delayed 0
 foreach cell $port_cells {
