@@ -4,16 +4,16 @@ mgt,bench_hit_latency_worst_cycles,8
 mgt,bench_lookups_per_kcycle,996
 mgt,bench_window_end_ns,51634
 mgt,bench_window_start_ns,35633
-mgt,cell_area_um2,6572.85
+mgt,cell_area_um2,6657.33
 mgt,core_area_um2,45742.5
 mgt,die_area_um2,48146.2
 mgt,excepted_endpoints,10132
 mgt,exceptions,18
-mgt,hold_slack_ns,0.006609
+mgt,hold_slack_ns,-0.008137
 mgt,max_delays_ns,19.0417
 mgt,period_ns,1.0417
-mgt,power_mw,88.2267
-mgt,setup_slack_ns,0.025588
+mgt,power_mw,88.5244
+mgt,setup_slack_ns,0.061611
 mgt,synth_cells,37093
 mgt,timed_endpoints,34849
-mgt,wire_length_um,609885
+mgt,wire_length_um,613393

@@ -1,0 +1,33 @@
+source [file dirname [info script]]/load.tcl
+eco_report "round 2 before repair"
+
+# CLOCK PIN SLEW
+# The base revision's ECO stage moved slow clock pins onto other leaf nets, and ten
+# register clock pins of the leaves that took them read up to 67.5 ps of slew at
+# TT against 60. The tree's topology is frozen, so the driver of each leaf with a
+# register pin over 70 ps at SS, about 55 ps at TT, is resized in place to a
+# BUFx16f. Each such driver is an exception of the frozen clock tree.
+set stronger {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set resized {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= 70.0 || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set inst [sta::sta_to_db_inst $driver]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $resized [$inst getName]] || ![dict exists $stronger $master]} {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+  dict set resized [$inst getName] 1
+  utl::info FLW 790 "[get_full_name $pin]: slew [format %.1f $slew] ps, leaf driver [$inst getName] from $master to [dict get $stronger $master]."
+}
+utl::info FLW 791 "[dict size $resized] clock leaf drivers resized in place."
+
+# HOLD AT THE FAST AND TYPICAL CORNERS
+repair_timing -hold -hold_margin 0 -setup_margin 20 -verbose
+
+eco_report "round 2 after repair"
+source [file dirname [info script]]/finish.tcl
