@@ -27,7 +27,9 @@ foreach pin [all_registers -clock_pins] {
 utl::info FLW 791 "[dict size $resized] clock leaf drivers resized in place."
 
 # HOLD AT THE FAST AND TYPICAL CORNERS
-repair_timing -hold -hold_margin 0 -setup_margin 20 -verbose
+# With 5 ps of margin, since the resized drivers' nets are routed again after this
+# repair and their clocks move a little.
+repair_timing -hold -hold_margin 5 -setup_margin 20 -verbose
 
 eco_report "round 2 after repair"
 source [file dirname [info script]]/finish.tcl
