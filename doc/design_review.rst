@@ -219,24 +219,26 @@ Every macro lies within 10% of its figure; the macros draw 66.8 of the 88.2 mW,
 not the 104 mW that the double count would have modelled.
 
 R7, drop with the bump feed model. The first route read 2.55% on VDD and 2.03%
-on VSS at 88.1 mW. The second route reads 12.4% and 15.8%, worst at the macros,
-and misses the 3% limit. Its grid stops the M8 straps 1 um beside each macro,
-which removed the short of the first route, so a macro's supply straps now reach
-M9 only through the macro grid's single-cut stacks. That is the likely cause; it
-is open and listed in the pending file.
+on VSS at 88.1 mW. The second route read 12.4% and 15.8%, worst at the macros:
+its M8 straps stopped beside each macro, and the macro columns' M9 straps, which
+carry no feed point, reached the mesh only above the macro row (run record of
+the third route). With the M8 straps across the macros and the stacks kept only
+where they land on their own net (G1 to G6), the third route reads 2.26% on VDD
+and 2.08% on VSS at commit 4b4bc55, within the 2.85% aimed at.
 
-R10, early SRAM clock. Every SRAM clock leads the mean register arrival by 51 to
-82 ps at FF and 69 to 116 ps at SS (``make clock-report``), against at least
-35 ps at FF. Hold at FF at the inputs of every macro is met, the worst being
-+30.0 ps at ``u_way2.u_mh`` ``wd_in[0]``; hold over the whole design is +6.6 ps
-at FF, +15.4 ps at TT and +6.8 ps at SS.
+R10, early SRAM clock. On the third route every SRAM clock leads the mean
+register arrival by 45.8 to 86.1 ps at FF and 60.3 to 129.4 ps at SS
+(``make clock-report`` at commit 4b4bc55), against at least 35 ps at FF. Hold at
+FF at the inputs of every macro is met, the worst being +46.6 ps at
+``u_way2.u_mh`` ``wd_in[31]``.
 
-R11, base slack and its spread. Setup slack at 960 MHz is +25.6 ps at SS. Of
-19,056 timed endpoints none lies below 20 ps, 11 lie between 20 and 30 ps, 31
-between 30 and 40, 29 between 40 and 50, 14 between 50 and 60, and 18,971 at
-60 ps or more. The 85 endpoints under 60 ps are what the 1.0 GHz ECO must find
-beyond the flow's margin: at 41.7 ps of raise, at least the 42 endpoints under
-40 ps would fail, by up to 16.1 ps, before the ECO repairs them.
+R11, base slack and its spread. On the second route setup slack at 960 MHz was
++25.6 ps at SS, and 85 endpoints lay under the flow's 60 ps margin, 63 of them
+result ports behind the late reset synchronizer and its fanout. On the third
+route, with the port registers balanced and setup repaired again to 60 ps on
+the extracted layout, the worst endpoint has +61.6 ps at SS (sign-off at commit
+4b4bc55), so no endpoint would fail at 1.0 ns before the ECO: the first 1.0 GHz
+round read +19.9 ps at SS on the unchanged base.
 
 Checked and found sound
 -----------------------

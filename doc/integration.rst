@@ -8,13 +8,13 @@ west edges. It comes in two revisions. The base revision runs at 960 MHz, and
 the 1.0 GHz revision is a timing ECO on the base database, so it keeps the
 outline and the pins. The ports, registers and software rules are given in the
 interface specification, and these notes give what the chip needs beyond it.
-The block is not signed off yet, and its open misses are those of the sign-off
-pending list.
+The open misses of each revision are those of the sign-off pending list and the
+README.
 
-The figures below were read from the final database of the flow variant ``eco``
-of the second route's clean-checkout build, which we call the trial database.
-On it we ran ``make handoff``, the clock report at each corner and the scan
-shift. No database of the 1.0 GHz revision exists yet.
+The figures below were read from the base revision's final database of the
+third route (flow variant ``eco``, commit 4b4bc55), which we call the base
+database. On it we ran ``make handoff-base``, the clock report at each corner
+and the scan shift.
 
 Outline and pins
 ----------------
@@ -115,7 +115,7 @@ SRAM delays.
 
 Each clock pin drives a tree inside the block. The port budgets count from the
 mean arrival of the clock at the block's registers, so the chip must balance the
-``clk`` pin as a sink with that insertion delay. The clock report on the trial
+``clk`` pin as a sink with that insertion delay. The clock report on the base
 database, with extracted parasitics, gives the following for ``clk``.
 
 .. list-table::
@@ -128,27 +128,27 @@ database, with extracted parasitics, gives the following for ``clk``.
      - SRAM lead over the mean (ps)
      - Clock tree path of the model (ps)
    * - SS
-     - 409.3
-     - 129.3
-     - 276.4 to 320.1
-     - 69.4 to 116.0
-     - 261.6 to 510.1
+     - 404.2
+     - 142.1
+     - 257.8 to 323.8
+     - 60.3 to 129.4
+     - 242.0 to 520.7
    * - TT
-     - 317.6
-     - 109.3
-     - 210.6 to 244.1
-     - 58.2 to 94.2
-     - 200.3 to 404.5
+     - 313.3
+     - 123.8
+     - 198.7 to 247.1
+     - 50.8 to 101.6
+     - 187.8 to 417.0
    * - FF
-     - 266.5
-     - 99.7
-     - 174.1 to 202.4
-     - 51.0 to 81.7
-     - 166.7 to 346.5
+     - 262.4
+     - 116.8
+     - 165.6 to 203.9
+     - 45.8 to 86.1
+     - 157.6 to 362.0
 
 The 14 SRAM clock pins are taken off the tree on branches of their own that lead
 the registers on purpose. The lead covers the macros' 50 ps hold and gives the
-read paths that time, and the worst hold slack at an SRAM input was +30.0 ps at
+read paths that time, and the worst hold slack at an SRAM input was +46.6 ps at
 FF. The clock tree path of the timing models runs from below the earliest SRAM
 tap to above the latest register, so neither of its ends is the register
 arrival. The chip should balance ``clk`` to the mean register arrival of the
@@ -257,7 +257,7 @@ To shift the chains:
   after it (the shift testbench samples at the falling edge).
 
 A chain delivers its first bit after as many cycles as it has flops, so 250
-cycles flush every chain. The scan shift on the trial database traced the 32
+cycles flush every chain. The scan shift on the base database traced the 32
 chains in the gate netlist, found them as the chain report gives them, and
 shifted a pattern of its own through each in simulation. All 7,825 flops were
 flushed, and the longest chain has 250.
@@ -266,10 +266,9 @@ Power
 -----
 
 VDD and VSS are pins on the block's M9 straps, 1.6 um wide, which run the height
-of the core with one pair every 10.8 um. The trial database has 41 VDD straps
-from x = 10.26 to 442.26 um and 42 VSS straps from x = 4.86 to 447.66 um. The
-power grid is being redesigned, so the straps of each revision must be taken from
-its abstract.
+of the core with one pair every 10.8 um: 41 VDD straps from x = 10.26 to
+442.26 um and 42 VSS straps from x = 4.86 to 447.66 um. The grid is frozen with
+the base revision, so both revisions have the same straps.
 
 The sign-off drop analysis feeds each rail where the chip's bumps are assumed to
 land. Each rail has 16 um pads on a 50 um grid over the block, in two rows, with
@@ -304,11 +303,11 @@ is the whole path from the bump contact to the cells, and its limit is 3% of
 share and lies outside this figure. The current that the grid was sized for is
 derived in the physical design notes (Power grid).
 
-.. admonition:: Placeholder
-
-   The measured power and the static drop of each rail will be taken from the
-   sign-off run of the redesigned power grid. Until that run, no drop figure is
-   given here.
+The sign-off of the base revision on the third route measured 88.5 mW at the
+typical corner on the workload, 66.8 mW of it in the macros, and a worst static
+drop of 15.8 mV (2.26%) on VDD at ``clkbuf_5_14_0_clk_regs`` and 14.5 mV
+(2.08%) on VSS at ``u_way0.u_age``. That is the block's share of the chip's
+drop budget at these feed points.
 
 Views
 -----
@@ -332,9 +331,10 @@ Each revision's views are written by one make target into a folder of their own.
      - Both
 
 ``HANDOFF_DIR`` moves the folders and ``HANDOFF_THREADS`` sets the threads of
-each session (``FLOW_THREADS`` by default). The targets only read the database
-and the GDS beside it. A missing one fails the target, which never runs the flow,
-so ``make eco`` or the 1.0 GHz build must come first. The views are written to
+each session (``FLOW_THREADS`` by default). With the default databases the
+targets first build the revision (``make eco`` or ``make eco1g``). A database
+given with ``HANDOFF_BASE_DATABASE`` or ``ECO1G_DATABASE`` is only read, and a
+missing one, or one without its GDS, fails the target. The views are written to
 ``<revision>.partial`` and replace the revision's folder only once every view is
 written and checked, and the session logs go to ``logs/<revision>``.
 
@@ -366,9 +366,7 @@ Each step runs in an OpenROAD session of its own (``flow/handoff_*.tcl``):
   and the netlists with ``write_verilog``.
 - Each mode's SDC is read with the three corners and their SPEF loaded,
   because the port delays refer to the register nearest the mean clock arrival
-  at every corner. On the trial database this session found a worst setup
-  slack of +25.6 ps at SS and worst hold slacks of +6.8, +15.4 and +6.6 ps at
-  SS, TT and FF in the functional mode. The 1.0 GHz revision sets ``clk_period`` to 1000.0
+  at every corner. The 1.0 GHz revision sets ``clk_period`` to 1000.0
   before the functional SDC is read.
 - Each Liberty model is written with ``write_timing_model`` in a session that
   loads one corner's libraries and reads the SPEF for that corner. The
@@ -408,7 +406,7 @@ Every check but two was seen to fail on a bad input:
 The two that were not seen to fail guard the format of the parasitic annotation
 report.
 
-The last ``make handoff`` on the trial database, with 4 threads on a machine
+A ``make handoff`` of the second route's database, with 4 threads on a machine
 shared with other jobs, took 10 min 18 s for both revisions. The base revision's
 steps took these times.
 
@@ -432,7 +430,7 @@ steps took these times.
    * - Check
      - 1
 
-The models of the trial database give these clock-to-output delays at 5 fF, over
+The models of the base database give these clock-to-output delays at 5 fF, over
 every output of each clock.
 
 .. list-table::
@@ -442,18 +440,14 @@ every output of each clock.
      - ``clk`` (ps)
      - ``apb_clk`` (ps)
    * - SS
-     - 546.8 to 928.6
-     - 162.0 to 187.8
+     - 559.9 to 866.4
+     - 159.2 to 184.9
    * - TT
-     - 418.7 to 701.5
-     - 116.1 to 133.4
+     - 433.4 to 655.1
+     - 113.9 to 131.1
    * - FF
-     - 346.6 to 581.7
-     - 89.8 to 101.9
-
-The recipe of the 1.0 GHz revision was run only on the trial database with
-``clk`` at 1000.0 ps, as a stand-in, to test it. Its figures say nothing of the
-1.0 GHz revision.
+     - 356.4 to 551.5
+     - 87.8 to 100.2
 
 Limits of the views
 -------------------
@@ -462,13 +456,13 @@ Limits of the views
   at SS, TT and FF, and the figures that rest on the SRAMs are estimates. The
   block's constraints cover them with a 10% derate, which the models leave out
   (next item).
-- ``write_timing_model`` leaves out the SDC's derates. On the trial database the
-  SS model came out the same with and without them, so the chip must apply its
+- ``write_timing_model`` leaves out the SDC's derates. On the second route's
+  database the SS model came out the same with and without them, so the chip must apply its
   own margin to the block's arcs.
 - The models are written per corner, each from that corner's libraries alone.
   They start at the pins with an ideal input transition, and their setup and
-  hold checks do not depend on the transition. In an FF model of the trial
-  database made with the drivers left in, every clock-to-output arc was 5.9 to
+  hold checks do not depend on the transition. In an FF model of the second
+  route's database made with the drivers left in, every clock-to-output arc was 5.9 to
   7.2 ps longer, and the setup and hold checks moved by up to 19 ps.
 - The models hold the functional mode only. Scan shift is timed with the shift
   SDC, the netlist and the SPEF.
