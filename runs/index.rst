@@ -81,7 +81,25 @@ clock tree is with ideal clocks. Area counts cells, taps and macros.
      - 0
      - 0
      - 24,815
-
+   * - :doc:`route_third`
+     - Frozen RTL, clean checkout, M8 straps across the macros, port registers balanced
+     - Timing ECO on the final database and whole sign-off
+     - +61.6
+     - 0
+     - -8.1
+     - 0
+     - 0
+     - 24,900
+   * - :doc:`eco1g_trial`
+     - 1.0 GHz round 1 on the second route's database
+     - Timing ECO at 1.0 ns, timing, equivalence and frozen checks
+     - +20.9
+     - 0
+     - +6.6
+     - 0
+     -
+     - 24,815
+@@ECO1G_ROW@@
 Function checks:
 
 - :doc:`bench_first`: bench, coverage and two mutant draws at 8 contexts.

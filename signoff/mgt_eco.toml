@@ -17,7 +17,10 @@ gds = "$flow/results/asap7/mgt/eco1g/6_final.gds"
 [frozen]
 start = "$flow/results/asap7/mgt/eco/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
-reason = "timing ECO of the frozen base database for the 1.0 GHz clock"
+# Round 2 resizes in place the driver of the one leaf whose register clock pins
+# read over 60 ps of slew at TT on the base; the tree's topology is unchanged.
+except = ["clkbuf_leaf_158_clk_regs"]
+reason = "timing ECO of the frozen base database for the 1.0 GHz clock; the leaf driver clkbuf_leaf_158_clk_regs is resized in place for the clock pin slew limit"
 
 # MACROS
 [[macro]]
