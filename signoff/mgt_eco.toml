@@ -54,7 +54,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=1.0"
 # Power over the measured windows of sustained lookups, as the workload prints them
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
