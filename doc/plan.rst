@@ -268,9 +268,11 @@ gives the read paths that time. The paths into the macros keep more than
 The clock raise from 1.0417 to 1.000 ns takes 41.7 ps from every internal path
 and 25 ps from every port path. The base flow therefore repairs setup with
 60 ps of margin, so that the ECO starts from few failing endpoints. The ECO may
-touch 5% of the instances (about 2,500), which allows at most about 5 points
-more SLVT, so the base revision keeps SLVT near 20% of cells against the 35%
-cap.
+resize, swap or add at most 5% of the frozen base's standard cells, counted
+without filler, decap and tap cells: 2,399 of the 47,989 of the third route's
+base. ``scripts/eco_count.py`` counts them by instance name and master and
+fails above 5%. That allows at most about 5 points more SLVT, so the base
+revision keeps SLVT near 20% of cells against the 35% cap.
 
 Power and drop
 --------------

@@ -99,7 +99,15 @@ clock tree is with ideal clocks. Area counts cells, taps and macros.
      - 0
      -
      - 24,815
-@@ECO1G_ROW@@
+   * - :doc:`eco1g_rounds`
+     - 1.0 GHz rounds 1 and 2 on the third route's base
+     - Timing ECO at 1.0 ns and whole sign-off
+     - +25.3
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 24,901
 Function checks:
 
 - :doc:`bench_first`: bench, coverage and two mutant draws at 8 contexts.
