@@ -1,5 +1,8 @@
 SIGNOFF_CONFIG = signoff/mgt.toml
 SIGNOFF_CORES ?= 8
+# Extra arguments of the base configuration's run, such as --record or --release;
+# those of the 1.0 GHz revision's run go in ECO1G_SIGNOFF_ARGS.
+SIGNOFF_ARGS ?=
 PYTHON ?= python3
 
 include flow/flow.mk
@@ -30,7 +33,7 @@ early: global-place
 # the end if any of them failed.
 signoff: eco eco1g
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || failed=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_DATABASE=$(ECO_RESULTS)/6_final.odb || failed=1; \
 	$(MAKE) --no-print-directory clock-report || failed=1; \
 	$(MAKE) --no-print-directory macro-power || failed=1; \

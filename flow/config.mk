@@ -79,6 +79,9 @@ export CAP_MARGIN = 20
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+# Clock drivers that the global route shows too weak are strengthened there
+# (flow/post_global_route.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 
 # DETAILED ROUTE
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl

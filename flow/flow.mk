@@ -46,7 +46,8 @@ CTS_INPUTS = $(FLOW_STAMPS)/place \
   $(FLOW_PROJECT)/flow/pre_cts.tcl \
   $(FLOW_PROJECT)/flow/post_cts.tcl
 GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts \
-  $(FLOW_PROJECT)/flow/config.mk@ROUTING,REPAIR
+  $(FLOW_PROJECT)/flow/config.mk@ROUTING,REPAIR \
+  $(FLOW_PROJECT)/flow/post_global_route.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/global_route \
   $(FLOW_PROJECT)/flow/config.mk@DETAILED\ ROUTE \
   $(FLOW_PROJECT)/flow/pre_detail_route.tcl

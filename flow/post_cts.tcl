@@ -354,6 +354,14 @@ if {[llength $pending]} {
 # one more than 15 ps late moves to the net of its own tree whose driver, within
 # 40 um or else 80 um, brings it nearest the mean. Two passes, since each changes
 # the mean.
+#
+# A leaf takes at most four moved pins over both passes, and none once it drives
+# 20 clock pins (the tree builder's leaves drive 12 on average). Without that cap
+# the third route's balancing hung 44 pins on one leaf (clknet_leaf_275_clk_regs),
+# whose pins then read 163 ps of slew at SS once routed and came 40 ps late; the
+# ECO stage had to move them again, and the leaves that took them broke the clock
+# pin slew limit at TT. A late register that finds no leaf under the cap stays
+# where it is and is reported.
 proc slow_arrival {pin} {
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   if {![dict exists $found clk slow]} {
@@ -375,6 +383,9 @@ foreach cell [lsort -unique [concat [get_fanout -from $data_inputs -endpoints_on
 set port_reach [expr {round(40.0 * $dbu)}]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set delayed 0
+set move_cap 4
+set fanout_cap 20
+set taken {}
 for {set pass 0} {$pass < 2} {incr pass} {
   sta::worst_slack_cmd max
   set port_mean [mean_clock_arrival clk slow]
@@ -431,6 +442,11 @@ for {set pass 0} {$pass < 2} {incr pass} {
         foreach leaf [dict get $leaves $root] {
           lassign $leaf candidate x y arrival
           set estimate [expr {$arrival + $wire - $port_mean}]
+          set name [$candidate getName]
+          if {([dict exists $taken $name] && [dict get $taken $name] >= $move_cap)
+              || [llength [$candidate getITerms]] - 1 >= $fanout_cap} {
+            continue
+          }
           if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach && abs($estimate) < abs($best_offset) - 5.0} {
             set best $candidate
             set best_offset $estimate
@@ -443,9 +459,13 @@ for {set pass 0} {$pass < 2} {incr pass} {
       if {$best ne ""} {
         $iterm disconnect
         $iterm connect $best
+        dict incr taken [$best getName]
         incr moved
+        utl::info FLW 737 "[get_full_name $pin]: [format %.1f $offset] ps late at SS on [$net getName],\
+          moved to [$best getName] ([format %+.1f $best_offset] ps estimated)."
       } else {
-        utl::warn FLW 738 "[get_full_name $pin]: [format %.1f $offset] ps late at SS, no earlier leaf within reach."
+        utl::warn FLW 738 "[get_full_name $pin]: [format %.1f $offset] ps late at SS, no earlier leaf within reach\
+          and under the cap."
       }
     }
   }

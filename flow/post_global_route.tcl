@@ -1,0 +1,128 @@
+# CLOCK DRIVERS ON GLOBAL-ROUTE PARASITICS
+# The clock tree is built and balanced on placement estimates, with every clock
+# wire taken as M5. Once routed, some tree nets are far slower than that: on the
+# third route clknet_5_15_0_clk_regs, a BUFx12 driving 16 leaf buffers 40 to 60 um
+# away, gave them 110 to 130 ps of input slew in the placement estimate, 320 ps on
+# the global route and 325 ps after detailed routing, against the buffers' limit of
+# 320 ps. Leaves whose pins lie far from their driver show the same, at a smaller
+# scale (clknet_leaf_5_clk_regs: 61 ps estimated, 79 ps routed at SS).
+#
+# The global route's parasitics already show both, so the drivers are strengthened
+# here, before detailed routing, rather than on the routed database: a clock change
+# made there moves the clock of every register below it after hold has been
+# repaired (the third route's base ECO stage upsized this very driver and left four
+# scan paths 8 ps short of hold at FF).
+#
+# A driver whose buffer loads read more than 260 ps at SS becomes a stronger
+# buffer (a BUFx12 or BUFx16f a BUFx24, a BUFx6f a BUFx12), and so does a leaf
+# driver whose register clock pins read more than 55 ps at SS. A clock pin's slew is
+# mostly wire and falls only about a tenth from SS to TT, where its limit is 60 ps,
+# and detailed routing moved it by up to 12 ps either way from the global route's
+# figure on the third route (clknet_leaf_5_clk_regs: 66.8 ps on the global route,
+# 79.1 ps routed). Decisions are taken on one timing of the whole tree and applied
+# together, then judged again once, since a stronger leaf driver loads the net
+# above it more. The timing repair of the stage then runs again on the new tree,
+# and the guides are written again. A leaf whose slew is mostly its wire stays over
+# the limit with a BUFx24 (the crowded leaves of the third route's balancing read
+# 77 ps then); the clock tree stage's cap on moved pins is meant to leave none.
+#
+# ORFS sources this hook inside a procedure.
+set block [ord::get_db_block]
+set buffer_limit 260.0
+set pin_limit 55.0
+set stronger {
+  BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+
+# The driver of a clock net, and the worst slew at SS among its buffer loads and
+# among its other clock pins. An inverter load is one of the tree builder's dummy
+# loads, and a macro's clock pin has its own branch.
+proc clock_driver_loads {net} {
+  set driver ""
+  set buffer_slew 0.0
+  set pin_slew 0.0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+      continue
+    }
+    if {[$master getType] eq "BLOCK"} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+      utl::error FLW 765 "No slew at [get_full_name $pin]."
+    }
+    if {[string match BUF* [$master getName]]} {
+      set buffer_slew [expr {max($buffer_slew, $slew)}]
+    } elseif {![string match *INV* [$master getName]]} {
+      set pin_slew [expr {max($pin_slew, $slew)}]
+    }
+  }
+  return [list $driver $buffer_slew $pin_slew]
+}
+
+# The clock nets over either limit, each with its driver and loads' slews.
+proc clock_nets_over {buffer_limit pin_limit} {
+  sta::worst_slack_cmd max
+  set over {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lassign [clock_driver_loads $net] driver buffer_slew pin_slew
+      if {$driver ne "" && ($buffer_slew > $buffer_limit || $pin_slew > $pin_limit)} {
+        lappend over [list $net $driver $buffer_slew $pin_slew]
+      }
+    }
+  }
+  return $over
+}
+
+set resized 0
+for {set round 0} {$round < 2} {incr round} {
+  set changes 0
+  foreach entry [clock_nets_over $buffer_limit $pin_limit] {
+    lassign $entry net driver buffer_slew pin_slew
+    set master [[$driver getMaster] getName]
+    set loads "loads at [format %.1f $buffer_slew] ps (buffers) and [format %.1f $pin_slew] ps (clock pins) at SS"
+    if {![dict exists $stronger $master]} {
+      utl::warn FLW 761 "[$net getName]: $loads, driver [$driver getName] ($master) has no stronger twin."
+      continue
+    }
+    $driver swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+    incr changes
+    utl::info FLW 760 "[$net getName]: $loads, driver [$driver getName] from $master to [dict get $stronger $master]."
+  }
+  if {!$changes} {
+    break
+  }
+  incr resized $changes
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_drivers_$round.rpt
+  estimate_parasitics -global_routing
+}
+utl::info FLW 762 "Strengthened $resized clock drivers on the global route's parasitics."
+
+if {$resized} {
+  global_route -start_incremental
+  repair_timing_helper
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_repair.rpt
+  estimate_parasitics -global_routing
+  set left [clock_nets_over $buffer_limit $pin_limit]
+  foreach entry $left {
+    lassign $entry net driver buffer_slew pin_slew
+    utl::warn FLW 763 "[$net getName]: loads still at [format %.1f $buffer_slew] ps (buffers) and\
+      [format %.1f $pin_slew] ps (clock pins) at SS, driver [[$driver getMaster] getName]."
+  }
+  utl::info FLW 764 "[llength $left] clock nets left over the limits after strengthening."
+  write_guides $::env(RESULTS_DIR)/route.guide
+}
