@@ -20,11 +20,10 @@
 # and detailed routing moved it by up to 12 ps either way from the global route's
 # figure on the third route (clknet_leaf_5_clk_regs: 66.8 ps on the global route,
 # 79.1 ps routed). Decisions are taken on one timing of the whole tree and applied
-# together, then judged again once, since a stronger leaf driver loads the net
-# above it more. The timing repair of the stage then runs again on the new tree,
-# and the guides are written again. A leaf whose slew is mostly its wire stays over
-# the limit with a BUFx24 (the crowded leaves of the third route's balancing read
-# 77 ps then); the clock tree stage's cap on moved pins is meant to leave none.
+# together, then judged again, up to three rounds, since a stronger leaf driver
+# loads the net above it more. A leaf whose slew is mostly its wire stays over the
+# limit with a BUFx24, and is split in two (below). The timing repair of the stage
+# then runs again on the new tree, and the guides are written again.
 #
 # ORFS sources this hook inside a procedure.
 set block [ord::get_db_block]
@@ -85,35 +84,104 @@ proc clock_nets_over {buffer_limit pin_limit} {
   return $over
 }
 
+# A leaf that is over the limit with a BUFx24 is split: the half of its clock pins
+# that lies farther from the driver, taken along the wider side of the pins' box,
+# moves to a new leaf driver of the same master, placed amid them and fed from the
+# same tree net. The new leaf and its buffer are numbered after the tree builder's.
+proc split_leaf {net driver} {
+  set block [ord::get_db_block]
+  if {![regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> root]} {
+    return ""
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] < 4} {
+    return ""
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+  set best_far -1
+  foreach group [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
+    set cx [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+    set far [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]
+    if {$far > $best_far} {
+      set best_far $far
+      set moved $group
+      set place [list $cx $cy]
+    }
+  }
+  set index 0
+  foreach other [$block getNets] {
+    if {[regexp {^clknet_leaf_(\d+)_} [$other getName] -> number]} {
+      set index [expr {max($index, $number + 1)}]
+    }
+  }
+  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_leaf_${index}_$root]
+  set output [odb::dbNet_create $block clknet_leaf_${index}_$root]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $output
+  foreach sink $moved {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation {*}$place
+  $buffer setPlacementStatus PLACED
+  return "[llength $moved] of [llength $sinks] clock pins to [$output getName]"
+}
+
 set resized 0
-for {set round 0} {$round < 2} {incr round} {
+set split 0
+for {set round 0} {$round < 3} {incr round} {
   set changes 0
   foreach entry [clock_nets_over $buffer_limit $pin_limit] {
     lassign $entry net driver buffer_slew pin_slew
     set master [[$driver getMaster] getName]
     set loads "loads at [format %.1f $buffer_slew] ps (buffers) and [format %.1f $pin_slew] ps (clock pins) at SS"
-    if {![dict exists $stronger $master]} {
-      utl::warn FLW 761 "[$net getName]: $loads, driver [$driver getName] ($master) has no stronger twin."
+    if {[dict exists $stronger $master]} {
+      $driver swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+      incr resized
+      incr changes
+      utl::info FLW 760 "[$net getName]: $loads, driver [$driver getName] from $master to [dict get $stronger $master]."
       continue
     }
-    $driver swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
-    incr changes
-    utl::info FLW 760 "[$net getName]: $loads, driver [$driver getName] from $master to [dict get $stronger $master]."
+    set done ""
+    if {$buffer_slew == 0.0} {
+      set done [split_leaf $net $driver]
+    }
+    if {$done ne ""} {
+      incr split
+      incr changes
+      utl::info FLW 766 "[$net getName]: $loads with a $master, split: $done."
+    } else {
+      utl::warn FLW 761 "[$net getName]: $loads, driver [$driver getName] ($master) has no stronger twin."
+    }
   }
   if {!$changes} {
     break
   }
-  incr resized $changes
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_drivers_$round.rpt
   estimate_parasitics -global_routing
 }
-utl::info FLW 762 "Strengthened $resized clock drivers on the global route's parasitics."
+utl::info FLW 762 "Strengthened $resized clock drivers and split $split leaves on the global route's parasitics."
 
-if {$resized} {
-  global_route -start_incremental
+if {$resized || $split} {
   repair_timing_helper
+  global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_repair.rpt
   estimate_parasitics -global_routing
@@ -123,6 +191,6 @@ if {$resized} {
     utl::warn FLW 763 "[$net getName]: loads still at [format %.1f $buffer_slew] ps (buffers) and\
       [format %.1f $pin_slew] ps (clock pins) at SS, driver [[$driver getMaster] getName]."
   }
-  utl::info FLW 764 "[llength $left] clock nets left over the limits after strengthening."
+  utl::info FLW 764 "[llength $left] clock nets left over the limits."
   write_guides $::env(RESULTS_DIR)/route.guide
 }
