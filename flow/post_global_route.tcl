@@ -145,8 +145,14 @@ proc split_leaf {net driver} {
 set resized 0
 set split 0
 for {set round 0} {$round < 3} {incr round} {
+  set over [clock_nets_over $buffer_limit $pin_limit]
+  if {![llength $over]} {
+    break
+  }
   set changes 0
-  foreach entry [clock_nets_over $buffer_limit $pin_limit] {
+  # The router follows new nets and moved cells from here on.
+  global_route -start_incremental
+  foreach entry $over {
     lassign $entry net driver buffer_slew pin_slew
     set master [[$driver getMaster] getName]
     set loads "loads at [format %.1f $buffer_slew] ps (buffers) and [format %.1f $pin_slew] ps (clock pins) at SS"
@@ -169,13 +175,12 @@ for {set round 0} {$round < 3} {incr round} {
       utl::warn FLW 761 "[$net getName]: $loads, driver [$driver getName] ($master) has no stronger twin."
     }
   }
-  if {!$changes} {
-    break
-  }
-  global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_drivers_$round.rpt
   estimate_parasitics -global_routing
+  if {!$changes} {
+    break
+  }
 }
 utl::info FLW 762 "Strengthened $resized clock drivers and split $split leaves on the global route's parasitics."
 
