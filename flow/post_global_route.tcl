@@ -185,7 +185,14 @@ for {set round 0} {$round < 3} {incr round} {
 utl::info FLW 762 "Strengthened $resized clock drivers and split $split leaves on the global route's parasitics."
 
 if {$resized || $split} {
-  repair_timing_helper
+  # The stage's own timing repair runs again on the new tree. In a session that
+  # had read a global-routed database without routing it, repair_timing stopped
+  # at once with EST-0104 (inconsistent parasitics state) after the edits; should
+  # it do so here, the stage goes on, and the ECO stage repairs setup and hold on
+  # the extracted layout as it does in any case.
+  if {[catch {repair_timing_helper} message]} {
+    utl::warn FLW 767 "Timing repair after the clock edits did not run: $message"
+  }
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_repair.rpt
