@@ -38,9 +38,11 @@ foreach pin [all_registers -clock_pins] {
 utl::info FLW 791 "[dict size $resized] clock leaf drivers resized in place: [lsort [dict keys $resized]]."
 
 # HOLD AT THE FAST AND TYPICAL CORNERS
-# With 5 ps of margin, since the resized drivers' nets are routed again after this
-# repair and their clocks move a little.
-repair_timing -hold -hold_margin 5 -setup_margin 20 -verbose
+# With 12 ps of margin, as in the base revision's ECO stage: the resized drivers'
+# nets are routed again after this repair, and the incremental route moves some
+# neighbouring wires, which moved hold by up to 7 ps between the repair and the
+# sign-off on the fourth route's base.
+repair_timing -hold -hold_margin 12 -setup_margin 20 -verbose
 
 eco_report "round 2 after repair"
 source [file dirname [info script]]/finish.tcl

@@ -99,7 +99,12 @@ export SKIP_REPORT_METRICS = 1
 
 # ECO
 # The timing ECO on the routed database (flow/eco.tcl) repairs hold at all three
-# corners, the typical one too, and slew and load, with these margins.
+# corners, the typical one too, and slew and load, with these margins. Its hold
+# repair reads the layout before the stage's own incremental route, which reroutes
+# the repaired nets and moves some neighbours and clock wires: on the fourth route
+# u_way3.key_e2[61] left the repair at 5 ps or more at FF and read -2.1 ps in
+# sign-off, and on the third route the TT corner read +0.1 ps after a repair to
+# 5 ps. A margin of 12 ps covers that.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = 12
 export ECO_SLEW_MARGIN = 10
