@@ -3,7 +3,7 @@
 # Each round writes a database of its own and is redone only when its inputs change.
 # The last one becomes the fill stage of the flow variant eco1g, whose final stage
 # extracts and streams it again, as for the variant eco.
-ECO1G_ROUNDS = 1 2
+ECO1G_ROUNDS = 1 2 3
 ECO1G_THREADS = 8
 ECO1G_RESULTS = $(FLOW_BUILD)/results/asap7/mgt/eco1g
 ECO1G_REPORTS = $(FLOW_BUILD)/reports/asap7/mgt/eco1g
