@@ -19,12 +19,19 @@ if {[info exists ::env(CLOCK_PERIOD)] && $::env(CLOCK_PERIOD) ne ""} {
   set clk_period $::env(CLOCK_PERIOD)
 }
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 
+# The SDC counts the port budgets from the register nearest the mean clock arrival,
+# which it picks when it is read, so the parasitics come first: read before them,
+# it picked a register whose unloaded tree was near the mean, and the setup spread
+# of the fourth route's base read 18.6 ps at SS on port paths where sign-off read
+# 60.7 ps. The SPEF is read again after the SDC for the loads that the SDC sets.
 if {[info exists ::env(CLOCK_SPEF)] && [file exists $::env(CLOCK_SPEF)]} {
+  read_spef $::env(CLOCK_SPEF)
+  read_sdc constraints/func.sdc
   read_spef $::env(CLOCK_SPEF)
   set parasitics [file tail $::env(CLOCK_SPEF)]
 } else {
+  read_sdc constraints/func.sdc
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
