@@ -11,16 +11,17 @@ odb = "$flow/results/asap7/mgt/eco1g/6_final.odb"
 gds = "$flow/results/asap7/mgt/eco1g/6_final.gds"
 
 # FROZEN BASE
-# The 1.0 GHz revision starts from the signed-off base database and may only resize,
-# swap Vt and add data buffers. A clock buffer resized in place is the only change
-# that goes under except.
+# The 1.0 GHz revision starts from the base revision's routed database and may only
+# resize, swap Vt and add data buffers. A clock buffer resized in place is the only
+# change that goes under except.
 [frozen]
 start = "$flow/results/asap7/mgt/eco/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
-# Round 2 resizes in place the driver of the one leaf whose register clock pins
-# read over 60 ps of slew at TT on the base; the tree's topology is unchanged.
-except = ["clkbuf_leaf_158_clk_regs"]
-reason = "timing ECO of the frozen base database for the 1.0 GHz clock; the leaf driver clkbuf_leaf_158_clk_regs is resized in place for the clock pin slew limit"
+# Round 3 resizes in place, from BUFx4 to BUFx8, the tap of each SRAM whose clock
+# led the mean register arrival by under 40 ps at FF: u_way1.u_key (33.0 ps, under
+# the clock report's 35) and u_way3.u_mh (38.8 ps). The tree's topology is unchanged.
+except = ["sram_clock_tap_6", "sram_clock_tap_13"]
+reason = "timing ECO of the frozen base database for the 1.0 GHz clock; the SRAM clock taps sram_clock_tap_6 and sram_clock_tap_13 are resized in place for the SRAM clock lead at FF"
 
 # MACROS
 [[macro]]
