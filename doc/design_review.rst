@@ -223,22 +223,27 @@ on VSS at 88.1 mW. The second route read 12.4% and 15.8%, worst at the macros:
 its M8 straps stopped beside each macro, and the macro columns' M9 straps, which
 carry no feed point, reached the mesh only above the macro row (run record of
 the third route). With the M8 straps across the macros and the stacks kept only
-where they land on their own net (G1 to G6), the third route reads 2.26% on VDD
-and 2.08% on VSS at commit 4b4bc55, within the 2.85% aimed at.
+where they land on their own net (G1 to G6), the third route read 2.26% on VDD
+and 2.08% on VSS at commit 4b4bc55, and the fourth route, on the same grid,
+2.08% and 2.07% at 89.1 mW, within the 2.85% aimed at.
 
-R10, early SRAM clock. On the third route every SRAM clock leads the mean
-register arrival by 45.8 to 86.1 ps at FF and 60.3 to 129.4 ps at SS
-(``make clock-report`` at commit 4b4bc55), against at least 35 ps at FF. Hold at
-FF at the inputs of every macro is met, the worst being +46.6 ps at
-``u_way2.u_mh`` ``wd_in[31]``.
+R10, early SRAM clock. On the third route every SRAM clock led the mean
+register arrival by 45.8 to 86.1 ps at FF. On the fourth route the base reads
+32.8 to 97.3 ps at FF (``make clock-report``): the global route stage
+strengthened and split clock leaves after the taps had been placed, which made
+the registers' mean 10 ps earlier than the clock tree stage had aimed at, and
+``u_way1.u_key`` fell to 32.8 ps, under the 35 ps asked for. Hold at FF at the
+inputs of every macro is met, the worst being +40.1 ps at that macro's
+``wd_in[93]``. The base keeps the miss; the 1.0 GHz revision's third round
+resizes the taps of the two macros under 40 ps.
 
 R11, base slack and its spread. On the second route setup slack at 960 MHz was
 +25.6 ps at SS, and 85 endpoints lay under the flow's 60 ps margin, 63 of them
 result ports behind the late reset synchronizer and its fanout. On the third
 route, with the port registers balanced and setup repaired again to 60 ps on
-the extracted layout, the worst endpoint has +61.6 ps at SS (sign-off at commit
-4b4bc55), so no endpoint would fail at 1.0 ns before the ECO: the first 1.0 GHz
-round read +19.9 ps at SS on the unchanged base.
+the extracted layout, the worst endpoint had +61.6 ps at SS, and on the fourth
+route +60.7 ps (sign-off), with no endpoint under 60 ps in the clock report, so
+no endpoint fails at 1.0 ns before the ECO.
 
 Checked and found sound
 -----------------------

@@ -12,9 +12,11 @@ The open misses of each revision are those of the sign-off pending list and the
 README.
 
 The figures below were read from the base revision's final database of the
-third route (flow variant ``eco``, commit 4b4bc55), which we call the base
-database. On it we ran ``make handoff-base``, the clock report at each corner
-and the scan shift.
+fourth route (flow variant ``eco``, second version of its ECO stage, built at
+commit af79061; ``runs/route_fourth.rst``), which we call the base database. On
+it we ran ``make handoff-base``, the clock report at each corner and the scan
+shift. The 1.0 GHz revision's figures, where they differ, come from its final
+database (flow variant ``eco1g``) of the same run.
 
 Outline and pins
 ----------------
@@ -128,33 +130,41 @@ database, with extracted parasitics, gives the following for ``clk``.
      - SRAM lead over the mean (ps)
      - Clock tree path of the model (ps)
    * - SS
-     - 404.2
-     - 142.1
-     - 257.8 to 323.8
-     - 60.3 to 129.4
-     - 242.0 to 520.7
+     - 417.2
+     - 138.7
+     - 258.4 to 340.6
+     - 54.6 to 141.9
+     - 242.6 to 518.7
    * - TT
-     - 313.3
-     - 123.8
-     - 198.7 to 247.1
-     - 50.8 to 101.6
-     - 187.8 to 417.0
+     - 325.0
+     - 124.7
+     - 198.8 to 267.6
+     - 40.2 to 113.2
+     - 187.9 to 419.0
    * - FF
-     - 262.4
-     - 116.8
-     - 165.6 to 203.9
-     - 45.8 to 86.1
-     - 157.6 to 362.0
+     - 273.4
+     - 119.4
+     - 165.5 to 226.1
+     - 32.8 to 97.3
+     - 157.5 to 365.4
+
+The 1.0 GHz revision keeps the tree; only the taps of ``u_way1.u_key`` and
+``u_way3.u_mh`` are BUFx8 in place of BUFx4. Its mean register arrival is 417.0,
+324.9 and 273.3 ps at SS, TT and FF, its SRAM clocks lead by 70.2 to 141.6 ps at
+SS and 40.8 to 97.0 ps at FF, and the clock tree path of its models is 242.7 to
+518.8 ps at SS, 188.0 to 419.0 ps at TT and 157.6 to 365.4 ps at FF.
 
 The 14 SRAM clock pins are taken off the tree on branches of their own that lead
 the registers on purpose. The lead covers the macros' 50 ps hold and gives the
-read paths that time, and the worst hold slack at an SRAM input was +46.6 ps at
-FF. The clock tree path of the timing models runs from below the earliest SRAM
+read paths that time, and the worst hold slack at an SRAM input was +40.1 ps at
+FF (``u_way1.u_key``). In the base revision that macro's clock leads by only
+32.8 ps at FF, under the 35 ps that the clock report requires (an open item of
+the base); the 1.0 GHz revision resizes its tap and that of ``u_way3.u_mh``. The clock tree path of the timing models runs from below the earliest SRAM
 tap to above the latest register, so neither of its ends is the register
 arrival. The chip should balance ``clk`` to the mean register arrival of the
 table and must leave the SRAM taps as they are. The ``apb_clk`` tree serves 80
-flops, and its clock tree path in the models is 54.9 to 67.7 ps at SS and 34.2
-to 39.4 ps at FF.
+flops, and its clock tree path in the models is 55.0 to 67.4 ps at SS and 34.1
+to 39.2 ps at FF.
 
 Resets
 ------
@@ -303,11 +313,13 @@ is the whole path from the bump contact to the cells, and its limit is 3% of
 share and lies outside this figure. The current that the grid was sized for is
 derived in the physical design notes (Power grid).
 
-The sign-off of the base revision on the third route measured 88.5 mW at the
+The sign-off of the base revision on the fourth route measured 89.1 mW at the
 typical corner on the workload, 66.8 mW of it in the macros, and a worst static
-drop of 15.8 mV (2.26%) on VDD at ``clkbuf_5_14_0_clk_regs`` and 14.5 mV
-(2.08%) on VSS at ``u_way0.u_age``. That is the block's share of the chip's
-drop budget at these feed points.
+drop of 14.6 mV (2.08%) on VDD at ``clkbuf_5_15_0_clk_regs`` and 14.5 mV
+(2.07%) on VSS at ``u_way0.u_age``. That is the block's share of the chip's
+drop budget at these feed points. The 1.0 GHz revision measured 91.7 mW, 68.3
+mW of it in the macros, and 15.2 mV (2.17%) on VDD and 14.8 mV (2.12%) on VSS
+at the same places.
 
 Views
 -----
@@ -440,14 +452,18 @@ every output of each clock.
      - ``clk`` (ps)
      - ``apb_clk`` (ps)
    * - SS
-     - 559.9 to 866.4
-     - 159.2 to 184.9
+     - 554.6 to 869.8
+     - 160.6 to 184.8
    * - TT
-     - 433.4 to 655.1
-     - 113.9 to 131.1
+     - 422.8 to 654.0
+     - 114.8 to 131.1
    * - FF
-     - 356.4 to 551.5
-     - 87.8 to 100.2
+     - 348.3 to 540.5
+     - 88.5 to 100.2
+
+The 1.0 GHz revision's models give 554.2 to 869.3 ps (``clk``) and 160.9 to
+184.8 ps (``apb_clk``) at SS, 422.3 to 653.6 and 115.1 to 131.1 ps at TT, and
+347.8 to 540.2 and 88.8 to 100.2 ps at FF.
 
 Limits of the views
 -------------------

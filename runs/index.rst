@@ -90,6 +90,15 @@ clock tree is with ideal clocks. Area counts cells, taps and macros.
      - 0
      - 0
      - 24,900
+   * - :doc:`route_fourth`
+     - Frozen RTL, clean checkout, capped balancing, clock drivers mended at global route
+     - Timing ECO on the final database and whole sign-off
+     - +60.7
+     - 0
+     - -1.1
+     - 0
+     - 0
+     - 24,978
    * - :doc:`eco1g_trial`
      - 1.0 GHz round 1 on the second route's database
      - Timing ECO at 1.0 ns, timing, equivalence and frozen checks
@@ -108,6 +117,16 @@ clock tree is with ideal clocks. Area counts cells, taps and macros.
      - 0
      - 0
      - 24,901
+   * - :doc:`eco1g_fourth`
+     - 1.0 GHz rounds 1 to 3 on the fourth route's base
+     - Timing ECO at 1.0 ns and whole sign-off
+     - +23.8
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 24,979
+
 Function checks:
 
 - :doc:`bench_first`: bench, coverage and two mutant draws at 8 contexts.
