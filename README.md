@@ -23,7 +23,12 @@ Release 1.0 is marked at the commit that carries this line, from the fourth
 route. The base revision (960 MHz) is not signed off: its sign-off is OPEN on
 one item, hold at FF, -1.1 ps on one endpoint, and the project's clock report
 fails it on one SRAM clock, which leads the registers by 32.8 ps at FF against
-35 ps. The 1.0 GHz revision: its sign-off passes, SIGNOFF PASS on `signoff/mgt_eco.toml` with 29 checks passed, and every own check passes, among them the count of cells that the raise changed (18 of 48,952, 0.04%, against 5%). @RELEASE_NOTE@
+35 ps. The 1.0 GHz revision is signed off: SIGNOFF PASS on
+`signoff/mgt_eco.toml` (29 checks passed with `--record`, and 30 with
+`--release`, the release bars, which compare the figures with the record), and
+every own check passes, among them the count of cells that the raise changed
+(18 of 48,952, 0.04%, against 5%). The base revision's `--release` run fails on
+its open item, as it must. The release record is `runs/release_1_0.rst`.
 
 The figures come from the fourth route (`runs/route_fourth.rst`,
 `runs/eco1g_fourth.rst`). `make signoff` was started from a clean checkout with
@@ -32,13 +37,15 @@ route hook (commits d5ac870, 0e66191 and 38d524f) and one of the ECO stage's
 hold margin (commit af79061), each restart redoing only the stages whose inputs
 had changed, and ran through the 1.0 GHz revision's second round. The base
 database is thus built from synthesis to the clock tree at 7a489c7, from global
-route to the final stage at 38d524f, and through its ECO stage at af79061. The third round
-(commit f02b20a) and the sign-off steps of the `make signoff` recipe were then
+route to the final stage at 38d524f, and through its ECO stage at af79061. The
+third round (commit f02b20a) and the sign-off steps of the `make signoff` recipe were then
 run as their own targets, in parallel: `signoff run signoff/mgt.toml --record`
 and `--release`, `make own-checks`, `make clock-report` and `make macro-power`
 on the base, and `make signoff-eco1g` with `--record`, `signoff run
 signoff/mgt_eco.toml --release` and the same own checks on the 1.0 GHz
-revision. The RTL, synthesis, floorplan, grid and placement are those of the
+revision. These runs were made in that checkout at commits 97959a4 to 06d1da8,
+which changed only the pending list and the 1.0 GHz configuration's frozen
+exceptions. The RTL, synthesis, floorplan, grid and placement are those of the
 clean checkout, unchanged since the third route.
 
 ## Targets and results
