@@ -43,6 +43,8 @@ ECO1G_ROUND$(1)_INPUTS = $(FLOW_STAMPS)/eco1g_$(2) \
   $(FLOW_PROJECT)/eco/load.tcl \
   $(FLOW_PROJECT)/eco/finish.tcl \
   $(FLOW_PROJECT)/eco/extract.tcl \
+  $(FLOW_PROJECT)/eco/sram_lead.tcl \
+  $(FLOW_PROJECT)/scripts/clock_report.tcl \
   $(FLOW_PROJECT)/constraints/func.sdc \
   "dont_use=$(FLOW_DONT_USE)" "threads=$(ECO1G_THREADS)"
 
@@ -52,7 +54,7 @@ eco1g-round$(1): eco1g-$(2)
 	  echo "eco1g-round$(1): up to date"; \
 	else \
 	  rm -f $$(ECO1G_RESULTS)/6_eco_round$(1).odb $$(ECO1G_RESULTS)/6_eco_round$(1).sdc && \
-	  $$(ECO1G_ORFS) CORNERS="slow typical fast" \
+	  $$(ECO1G_ORFS) CORNERS="slow typical fast" ECO_PERIOD=1000.0 \
 	    ECO_ROUND_INPUT=$$(ECO1G_RESULTS)/6_eco_$(2).odb \
 	    ECO_ROUND_OUTPUT=$$(ECO1G_RESULTS)/6_eco_round$(1).odb \
 	    RUN_SCRIPT=$$(FLOW_PROJECT)/eco/round_$(1).tcl RUN_LOG_NAME_STEM=6_eco_round$(1) run && \

@@ -21,7 +21,17 @@ if {![file exists $::env(EXTRACT_SPEF)]} {
 }
 
 # CONSTRAINTS
-set clk_period 1000.0
+# The period is ECO_PERIOD, 1000.0 for the 1.0 GHz revision's rounds; without it,
+# the SDC's own (the base revision's 960 MHz). The parasitics are read before the SDC,
+# as the sign-off reads them, so that the port budgets' reference register is the
+# one of the extracted clock tree, and again after it, since a load that the SDC
+# sets after a SPEF is timed wrongly until the SPEF is read again.
+if {[info exists ::env(ECO_PERIOD)] && $::env(ECO_PERIOD) ne ""} {
+  set clk_period $::env(ECO_PERIOD)
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(EXTRACT_SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 foreach corner $::env(CORNERS) {

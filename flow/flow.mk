@@ -138,25 +138,64 @@ final: route
 	fi
 
 # TIMING ECO
-# flow/eco.tcl repairs the routed database with the three corners loaded and writes
-# it as the fill stage of the variant 'eco', whose final stage extracts and streams
-# it again. Sign-off and the project's checks read the variant's final database.
+# Two passes on the routed database, each with the three corners loaded. The first,
+# flow/eco.tcl, mends clock sinks and repairs slew, setup and hold; the second,
+# eco/base_round.tcl, extracts that result again, resizes the taps of SRAMs whose
+# clock leads too little, and repairs hold once more on the extracted parasitics.
+# Its database becomes the fill stage of the variant 'eco', whose final stage
+# extracts and streams it again. Sign-off and the project's checks read the
+# variant's final database.
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/mgt/eco
-ECO_INPUTS = $(FLOW_STAMPS)/final \
+ECO_REPAIR_INPUTS = $(FLOW_STAMPS)/final \
   $(FLOW_PROJECT)/flow/config.mk@ECO,REPAIR \
   $(FLOW_PROJECT)/flow/eco.tcl
+ECO_ROUND_INPUTS = $(FLOW_STAMPS)/eco_repair \
+  $(FLOW_PROJECT)/flow/config.mk@ECO \
+  $(FLOW_PROJECT)/eco/base_round.tcl \
+  $(FLOW_PROJECT)/eco/sram_lead.tcl \
+  $(FLOW_PROJECT)/eco/load.tcl \
+  $(FLOW_PROJECT)/eco/finish.tcl \
+  $(FLOW_PROJECT)/eco/extract.tcl \
+  $(FLOW_PROJECT)/scripts/clock_report.tcl \
+  $(FLOW_PROJECT)/constraints/func.sdc \
+  "dont_use=$(FLOW_DONT_USE)" "threads=$(FLOW_THREADS)"
+ECO_INPUTS = $(FLOW_STAMPS)/eco_round \
+  $(FLOW_PROJECT)/flow/config.mk@FINAL
 
-eco: final
-	@if $(STAMP) check $(FLOW_STAMPS)/eco $(ECO_INPUTS) && test -f $(ECO_RESULTS)/6_final.odb \
-	    && test -f $(ECO_RESULTS)/6_final.gds; then \
-	  echo "eco: up to date"; \
+.PHONY: eco-repair eco-round
+
+eco-repair: final
+	@if $(STAMP) check $(FLOW_STAMPS)/eco_repair $(ECO_REPAIR_INPUTS) && test -f $(ECO_RESULTS)/6_eco_repair.odb; then \
+	  echo "eco-repair: up to date"; \
 	else \
 	  rm -rf $(ECO_RESULTS) $(FLOW_BUILD)/logs/asap7/mgt/eco $(FLOW_BUILD)/reports/asap7/mgt/eco \
 	    $(FLOW_BUILD)/objects/asap7/mgt/eco && \
 	  mkdir -p $(ECO_RESULTS) && \
 	  $(ORFS) CORNERS="slow typical fast" ECO_RESULTS=$(ECO_RESULTS) \
 	    RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run && \
-	  test -f $(ECO_RESULTS)/6_1_fill.odb && \
+	  mv $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_eco_repair.odb && \
+	  $(STAMP) write $(FLOW_STAMPS)/eco_repair $(ECO_REPAIR_INPUTS); \
+	fi
+
+eco-round: eco-repair
+	@if $(STAMP) check $(FLOW_STAMPS)/eco_round $(ECO_ROUND_INPUTS) && test -f $(ECO_RESULTS)/6_eco_round.odb; then \
+	  echo "eco-round: up to date"; \
+	else \
+	  rm -f $(ECO_RESULTS)/6_eco_round.* && \
+	  $(ORFS) FLOW_VARIANT=eco CORNERS="slow typical fast" \
+	    ECO_ROUND_INPUT=$(ECO_RESULTS)/6_eco_repair.odb ECO_ROUND_OUTPUT=$(ECO_RESULTS)/6_eco_round.odb \
+	    RUN_SCRIPT=$(FLOW_PROJECT)/eco/base_round.tcl RUN_LOG_NAME_STEM=6_eco_round run && \
+	  test -f $(ECO_RESULTS)/6_eco_round.odb && \
+	  $(STAMP) write $(FLOW_STAMPS)/eco_round $(ECO_ROUND_INPUTS); \
+	fi
+
+eco: eco-round
+	@if $(STAMP) check $(FLOW_STAMPS)/eco $(ECO_INPUTS) && test -f $(ECO_RESULTS)/6_final.odb \
+	    && test -f $(ECO_RESULTS)/6_final.gds; then \
+	  echo "eco: up to date"; \
+	else \
+	  rm -f $(ECO_RESULTS)/6_1_fill.* $(ECO_RESULTS)/6_final.* && \
+	  cp $(ECO_RESULTS)/6_eco_round.odb $(ECO_RESULTS)/6_1_fill.odb && \
 	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc && \
 	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	  $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report && \
