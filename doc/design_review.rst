@@ -228,22 +228,24 @@ and 2.08% on VSS at commit 4b4bc55, and the fourth route, on the same grid,
 2.08% and 2.07% at 89.1 mW, within the 2.85% aimed at.
 
 R10, early SRAM clock. On the third route every SRAM clock led the mean
-register arrival by 45.8 to 86.1 ps at FF. On the fourth route the base reads
+register arrival by 45.8 to 86.1 ps at FF. On the fourth route the base read
 32.8 to 97.3 ps at FF (``make clock-report``): the global route stage
 strengthened and split clock leaves after the taps had been placed, which made
 the registers' mean 10 ps earlier than the clock tree stage had aimed at, and
-``u_way1.u_key`` fell to 32.8 ps, under the 35 ps asked for. Hold at FF at the
-inputs of every macro is met, the worst being +40.1 ps at that macro's
-``wd_in[93]``. The base keeps the miss; the 1.0 GHz revision's third round
-resizes the taps of the two macros under 40 ps.
+``u_way1.u_key`` fell to 32.8 ps, under the 35 ps asked for. The base ECO's
+second pass now resizes the tap of each SRAM under 40 ps at FF (two taps,
+BUFx4 to BUFx8), and the base reads 40.6 to 97.2 ps at FF, with hold at every
+macro input met by at least 45.8 ps (run record of the base ECO's second pass).
 
 R11, base slack and its spread. On the second route setup slack at 960 MHz was
 +25.6 ps at SS, and 85 endpoints lay under the flow's 60 ps margin, 63 of them
 result ports behind the late reset synchronizer and its fanout. On the third
 route, with the port registers balanced and setup repaired again to 60 ps on
 the extracted layout, the worst endpoint had +61.6 ps at SS, and on the fourth
-route +60.7 ps (sign-off), with no endpoint under 60 ps in the clock report, so
-no endpoint fails at 1.0 ns before the ECO.
+route +60.7 ps. The signed-off base (second ECO pass) reads +60.9 ps at SS in
+sign-off; with the clock at 1.0 ns, the first 1.0 GHz round's session read it
+at +19.2 ps at SS with no failing endpoint, so no endpoint fails at 1.0 ns
+before the 1.0 GHz ECO.
 
 Checked and found sound
 -----------------------

@@ -4,19 +4,19 @@ mgt,bench_hit_latency_worst_cycles,8
 mgt,bench_lookups_per_kcycle,996
 mgt,bench_window_end_ns,51634
 mgt,bench_window_start_ns,35633
-mgt,cell_area_um2,6735.87
+mgt,cell_area_um2,6736.89
 mgt,core_area_um2,45742.5
 mgt,die_area_um2,48146.2
 mgt,excepted_endpoints,10132
 mgt,exceptions,18
-mgt,hold_slack_ns,-0.001081
+mgt,hold_slack_ns,0.008921
 mgt,max_delays_ns,19.0417
 mgt,period_ns,1.0417
-mgt,power_mw,89.1073
-mgt,setup_slack_ns,0.060706
+mgt,power_mw,89.1137
+mgt,setup_slack_ns,0.060866
 mgt,synth_cells,37093
 mgt,timed_endpoints,34849
-mgt,wire_length_um,614119
+mgt,wire_length_um,614170
 mgt_eco,bench_hit_latency_cycles,7
 mgt_eco,bench_hit_latency_worst_cycles,8
 mgt_eco,bench_lookups_per_kcycle,996

@@ -129,7 +129,7 @@ of STATUS.BUSY, which the specification's loose command bound allows.
 | `tests/` | Model tests and, in `tests/cases/`, the generated vectors |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts configuration, hooks, floorplan generator and hand-off views |
-| `eco/` | The rounds of the 1.0 GHz timing ECO and their make targets |
+| `eco/` | The rounds of the 1.0 GHz timing ECO and their make targets, and the base ECO's second pass |
 | `scripts/` | The project's own checks and the drop estimate |
 | `signoff/` | Sign-off configurations of both revisions and the locked limits |
 | `doc/` | Plan, interface specification, physical design, integration notes, design review |
@@ -155,9 +155,10 @@ the flow through global placement with the floorplan and scan checks, and
 Other targets: `make bench` runs the testbench alone, `make vectors` rewrites
 the model vectors, and `make synth`, `make floorplan`, `make place`, `make cts`,
 `make global-route`, `make route` and `make final` run the flow stages.
-`make eco` runs the base revision's timing ECO on the routed database
-(`flow/eco.tcl`) and writes the flow variant `eco`, the base revision's
-database. `make eco1g` copies it and applies the rounds of `eco/` for the
+`make eco` runs the base revision's timing ECO on the routed database in two
+passes, `flow/eco.tcl` (clock sinks, slew, setup and hold) and
+`eco/base_round.tcl` (on the extracted result of the first: SRAM clock taps and
+hold), and writes the flow variant `eco`, the base revision's database. `make eco1g` copies it and applies the rounds of `eco/` for the
 1.0 GHz revision, the flow variant `eco1g`. `make signoff` builds both, runs
 the sign-off of both (`signoff/mgt.toml` and `signoff/mgt_eco.toml`) and the
 project's own checks on both databases (`make own-checks`: scan shift through
