@@ -17,11 +17,9 @@ gds = "$flow/results/asap7/mgt/eco1g/6_final.gds"
 [frozen]
 start = "$flow/results/asap7/mgt/eco/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
-# Round 3 resizes in place, from BUFx4 to BUFx8, the tap of each SRAM whose clock
-# led the mean register arrival by under 40 ps at FF: u_way1.u_key (33.0 ps, under
-# the clock report's 35) and u_way3.u_mh (38.8 ps). The tree's topology is unchanged.
-except = ["sram_clock_tap_6", "sram_clock_tap_13"]
-reason = "timing ECO of the frozen base database for the 1.0 GHz clock; the SRAM clock taps sram_clock_tap_6 and sram_clock_tap_13 are resized in place for the SRAM clock lead at FF"
+# The base revision's ECO already resizes the SRAM clock taps whose lead at FF is
+# under 40 ps, so the rounds change no clock tree cell.
+reason = "timing ECO of the frozen base database for the 1.0 GHz clock"
 
 # MACROS
 [[macro]]
