@@ -8,12 +8,12 @@ west edges. It comes in two revisions. The base revision runs at 960 MHz, and
 the 1.0 GHz revision is a timing ECO on the base database, so it keeps the
 outline and the pins. The ports, registers and software rules are given in the
 interface specification, and these notes give what the chip needs beyond it.
-The open misses of each revision are those of the sign-off pending list and the
-README.
+Both revisions are signed off; the README lists the weaknesses that stay
+open.
 
 The figures below were read from the base revision's final database of the
-fourth route (flow variant ``eco``, second version of its ECO stage, built at
-commit af79061; ``runs/route_fourth.rst``), which we call the base database. On
+fourth route (flow variant ``eco``, with the ECO stage's second pass, built at
+commit d2dc6c9; ``runs/eco_base_second.rst``), which we call the base database. On
 it we ran ``make handoff-base``, the clock report at each corner and the scan
 shift. The 1.0 GHz revision's figures, where they differ, come from its final
 database (flow variant ``eco1g``) of the same run.
@@ -131,35 +131,34 @@ database, with extracted parasitics, gives the following for ``clk``.
      - Clock tree path of the model (ps)
    * - SS
      - 417.2
-     - 138.7
-     - 258.4 to 340.6
-     - 54.6 to 141.9
-     - 242.6 to 518.7
+     - 138.5
+     - 258.5 to 326.9
+     - 69.9 to 141.8
+     - 242.7 to 518.8
    * - TT
-     - 325.0
-     - 124.7
-     - 198.8 to 267.6
-     - 40.2 to 113.2
-     - 187.9 to 419.0
+     - 325.1
+     - 124.5
+     - 199.0 to 256.9
+     - 51.4 to 113.2
+     - 188.1 to 419.0
    * - FF
-     - 273.4
-     - 119.4
-     - 165.5 to 226.1
-     - 32.8 to 97.3
-     - 157.5 to 365.4
+     - 273.5
+     - 119.1
+     - 165.6 to 218.7
+     - 40.6 to 97.2
+     - 157.6 to 365.4
 
-The 1.0 GHz revision keeps the tree; only the taps of ``u_way1.u_key`` and
-``u_way3.u_mh`` are BUFx8 in place of BUFx4. Its mean register arrival is 417.0,
-324.9 and 273.3 ps at SS, TT and FF, its SRAM clocks lead by 70.2 to 141.6 ps at
-SS and 40.8 to 97.0 ps at FF, and the clock tree path of its models is 242.7 to
-518.8 ps at SS, 188.0 to 419.0 ps at TT and 157.6 to 365.4 ps at FF.
+The 1.0 GHz revision keeps the tree unchanged. Its mean register arrival is
+417.1, 324.9 and 273.4 ps at SS, TT and FF, its SRAM clocks lead by 70.3 to
+141.6 ps at SS and 40.9 to 97.0 ps at FF, and the clock tree path of its models
+is 242.7 to 518.7 ps at SS, 188.0 to 418.9 ps at TT and 157.6 to 365.3 ps at FF.
 
 The 14 SRAM clock pins are taken off the tree on branches of their own that lead
 the registers on purpose. The lead covers the macros' 50 ps hold and gives the
-read paths that time, and the worst hold slack at an SRAM input was +40.1 ps at
-FF (``u_way1.u_key``). In the base revision that macro's clock leads by only
-32.8 ps at FF, under the 35 ps that the clock report requires (an open item of
-the base); the 1.0 GHz revision resizes its tap and that of ``u_way3.u_mh``. The clock tree path of the timing models runs from below the earliest SRAM
+read paths that time, and the worst hold slack at an SRAM input was +45.8 ps at
+FF (``u_way2.u_mh``). The base revision's ECO made the taps of ``u_way1.u_key``
+and ``u_way3.u_mh`` BUFx8 in place of BUFx4, since those clocks led by only 32.8
+and 38.7 ps at FF before it. The clock tree path of the timing models runs from below the earliest SRAM
 tap to above the latest register, so neither of its ends is the register
 arrival. The chip should balance ``clk`` to the mean register arrival of the
 table and must leave the SRAM taps as they are. The ``apb_clk`` tree serves 80
@@ -313,7 +312,7 @@ is the whole path from the bump contact to the cells, and its limit is 3% of
 share and lies outside this figure. The current that the grid was sized for is
 derived in the physical design notes (Power grid).
 
-The sign-off of the base revision on the fourth route measured 89.1 mW at the
+The sign-off of the base revision measured 89.1 mW at the
 typical corner on the workload, 66.8 mW of it in the macros, and a worst static
 drop of 14.6 mV (2.08%) on VDD at ``clkbuf_5_15_0_clk_regs`` and 14.5 mV
 (2.07%) on VSS at ``u_way0.u_age``. That is the block's share of the chip's
@@ -452,18 +451,18 @@ every output of each clock.
      - ``clk`` (ps)
      - ``apb_clk`` (ps)
    * - SS
-     - 554.6 to 869.8
+     - 554.2 to 869.9
      - 160.6 to 184.8
    * - TT
-     - 422.8 to 654.0
+     - 422.3 to 654.0
      - 114.8 to 131.1
    * - FF
-     - 348.3 to 540.5
+     - 347.8 to 540.5
      - 88.5 to 100.2
 
-The 1.0 GHz revision's models give 554.2 to 869.3 ps (``clk``) and 160.9 to
-184.8 ps (``apb_clk``) at SS, 422.3 to 653.6 and 115.1 to 131.1 ps at TT, and
-347.8 to 540.2 and 88.8 to 100.2 ps at FF.
+The 1.0 GHz revision's models give 554.2 to 869.5 ps (``clk``) and 160.8 to
+184.8 ps (``apb_clk``) at SS, 422.3 to 653.8 and 115.1 to 131.1 ps at TT, and
+347.8 to 540.3 and 88.8 to 100.2 ps at FF.
 
 Limits of the views
 -------------------

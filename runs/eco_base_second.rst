@@ -130,3 +130,112 @@ cells, each macro within 10% of its power (66.75 mW for 14), and the clock
 report at SS, TT and FF. At FF the SRAM clocks lead the mean register arrival
 (273.5 ps) by 40.6 ps (``u_way1.u_key``) to 97.2 ps, and the worst hold at an
 SRAM input is +45.8 ps (``u_way2.u_mh``, ``wd_in[31]``).
+
+1.0 GHz rounds on the new base
+------------------------------
+
+``make eco1g`` in the same build, at commit d2dc6c9, redid all three rounds,
+since their start and ``eco/load.tcl`` had changed. Each round's session now
+reads the SPEF before and after the SDC, so its port paths read as the
+sign-off's; with the clock at 1.0 ns the unchanged base read setup +19.2 ps at
+SS in round 1's session (the fourth route's rounds, on the first ECO version's base
+and reading the SDC first, had read +19.0 ps), with no failing endpoint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - What it changed
+     - Setup SS (ps)
+     - Hold SS, TT, FF (ps), before and after
+     - Cells changed in the round
+   * - 1
+     - Setup at SS with 20 ps of margin: one endpoint under it
+       (``u_select.pointer_e3[1]``, +19.2 ps), one Vt swap; hold with no
+       margin: none under it
+     - +23.3
+     - +12.0, +16.3, +8.9; unchanged
+     - 1 Vt swap
+   * - 2
+     - Leaf drivers of register clock pins over 62 ps at SS: none; hold with
+       12 ps of margin
+     - +23.4
+     - +12.1, +16.3, +9.0; +12.1, +16.3, +12.0
+     - 1 new
+   * - 3
+     - SRAM taps under 40 ps of lead at FF: none (the base's ECO had resized
+       both); hold with 12 ps of margin
+     - +23.6
+     - +12.0, +16.3, +9.2; +12.0, +16.3, +12.1
+     - 3 new
+
+Round 2 repaired hold at FF to +12.0 ps, and round 3's session read +9.2 ps on
+its routed result: the incremental route moved neighbouring wires, as on the
+fourth route, which is why the rounds keep a 12 ps margin. SLVT stayed at 3.1% after every round, and the round
+checks counted 1, 2 and 5 of the base's 48,964 standard cells changed. Every
+round routed to 0 violations.
+
+Sign-off of the 1.0 GHz revision
+--------------------------------
+
+``make signoff-eco1g`` with ``--record``: SIGNOFF PASS, 29 checks passed,
+among them ``frozen`` with no exception (no logic, pin, pin order, outline or
+clock tree change), ``equiv`` and ``rtl``, ``slack``, ``clocks``, ``power`` and
+``ir`` on the workload at 1.0 ns, ``drc`` and ``lvs``. The change count against
+the base passed with it: 5 of 48,964 standard cells (0.01%, limit 5%), 4 added
+and 1 Vt swap, none removed; SLVT 3.1%. ``signoff run signoff/mgt_eco.toml
+--release`` in a run of its own: SIGNOFF PASS, 30 checks passed, among them
+``record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base at 960 MHz
+     - 1.0 GHz revision
+   * - Setup at SS, TT, FF (ps)
+     - +60.9, +188.7, +247.2
+     - +23.5, +163.7, +221.8
+   * - Hold at SS, TT, FF (ps)
+     - +12.0, +16.3, +8.9
+     - +12.1, +16.3, +9.1
+   * - Port register skew at SS, TT, FF (ps)
+     - 42.0, 39.1, 38.4 (limit 52.1)
+     - 41.8, 38.4, 37.7 (limit 50.0)
+   * - Clock pin slew at TT (ps)
+     - 47.3
+     - 47.3
+   * - SRAM clock lead at FF (ps)
+     - 40.6 to 97.2
+     - 40.9 to 97.0
+   * - Worst hold at an SRAM input at FF (ps)
+     - +45.8
+     - +45.8
+   * - Power at TT (mW), of it macros
+     - 89.1, 66.8
+     - 91.7, 68.3
+   * - Static drop, VDD and VSS
+     - 2.08%, 2.07%
+     - 2.17%, 2.12%
+   * - Placed cells
+     - 48,964
+     - 48,968
+   * - DRC, LVS, routing
+     - 0, 0, 0
+     - 0, 0, 0
+
+Worst paths (sign-off ``slack``, 1.0 GHz revision):
+
+.. code-block:: text
+
+   setup/func/SS  +0.02352 ns  u_way3.key_e2[90]$_DFF_P_/QN to u_select.member_e3[26]$_DFF_P_/D
+   hold/func/SS   +0.012109 ns u_source.u_list.u_macro/rd_out[26] to u_source.list_stage[26]$_SDFFE_PN0P_/D
+   hold/func/FF   +0.009115 ns u_ingress.skid_port[4]$_DFFE_PP_/QN to u_ingress.head_port[4]$_DFFE_PP_/D
+   drop/VDD  2.1657 % (at most 3), 15.2 mV at clkbuf_5_15_0_clk_regs (169.344, 39.69)
+   drop/VSS  2.1204 % (at most 3), 14.8 mV at u_way0.u_age.u_macro (62.216, 44.064)
+
+The own checks on the 1.0 GHz database all passed: scan shift through all 32
+chains, the four-state check on RTL and gates, SLVT 3.1%, each macro within 10%
+of its power (68.30 mW for 14), and the clock report at each corner with
+``clk`` at 1.0 ns (setup +23.5 ps at SS, 6 endpoints between 20 and 30 ps and
+8 between 30 and 40 ps).

@@ -126,6 +126,24 @@ clock tree is with ideal clocks. Area counts cells, taps and macros.
      - 0
      - 0
      - 24,979
+   * - :doc:`eco_base_second`
+     - Fourth route's build, base ECO with a second pass on the extracted result
+     - Timing ECO on the final database and whole sign-off
+     - +60.9
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 24,979
+   * - :doc:`eco_base_second`
+     - 1.0 GHz rounds 1 to 3 on that base
+     - Timing ECO at 1.0 ns and whole sign-off
+     - +23.5
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 24,979
 
 Function checks:
 

@@ -22,16 +22,16 @@ mgt_eco,bench_hit_latency_worst_cycles,8
 mgt_eco,bench_lookups_per_kcycle,996
 mgt_eco,bench_window_end_ns,51634
 mgt_eco,bench_window_start_ns,35633
-mgt_eco,cell_area_um2,6737.11
+mgt_eco,cell_area_um2,6737.18
 mgt_eco,core_area_um2,45742.5
 mgt_eco,die_area_um2,48146.2
 mgt_eco,excepted_endpoints,10132
 mgt_eco,exceptions,18
-mgt_eco,hold_slack_ns,0.009299
+mgt_eco,hold_slack_ns,0.009115
 mgt_eco,max_delays_ns,20.0417
 mgt_eco,period_ns,1
-mgt_eco,power_mw,91.7357
-mgt_eco,setup_slack_ns,0.02381
+mgt_eco,power_mw,91.7362
+mgt_eco,setup_slack_ns,0.02352
 mgt_eco,synth_cells,37093
 mgt_eco,timed_endpoints,34849
-mgt_eco,wire_length_um,614168
+mgt_eco,wire_length_um,614172

@@ -19,52 +19,57 @@ cells around it, and the shading is approximate.
 
 ## Status
 
-Release 1.0 is marked at the commit that carries this line, from the fourth
-route. The base revision (960 MHz) is not signed off: its sign-off is OPEN on
-one item, hold at FF, -1.1 ps on one endpoint, and the project's clock report
-fails it on one SRAM clock, which leads the registers by 32.8 ps at FF against
-35 ps. The 1.0 GHz revision is signed off: SIGNOFF PASS on
-`signoff/mgt_eco.toml` (29 checks passed with `--record`, and 30 with
+Both revisions are signed off. The base revision (960 MHz) reads SIGNOFF PASS
+on `signoff/mgt.toml` (28 checks passed with `--record`, and 29 with
 `--release`, the release bars, which compare the figures with the record), and
-every own check passes, among them the count of cells that the raise changed
-(18 of 48,952, 0.04%, against 5%). The base revision's `--release` run fails on
-its open item, as it must. The release record is `runs/release_1_0.rst`.
+the 1.0 GHz revision SIGNOFF PASS on `signoff/mgt_eco.toml` (29 checks passed
+with `--record`, 30 with `--release`). Every own check passes on
+both databases, among them the clock report's SRAM clock lead at FF (40.6 ps
+against 35 on the base) and the count of cells that the raise changed (5 of
+48,964, 0.01%, against 5%). Release 1.1 is marked at the commit that carries
+this line (`runs/release_1_1.rst`); release 1.0, marked earlier from the fourth
+route's first base ECO (`runs/release_1_0.rst`), had the 1.0 GHz revision
+signed off and the base not.
 
-The figures come from the fourth route (`runs/route_fourth.rst`,
-`runs/eco1g_fourth.rst`). `make signoff` was started from a clean checkout with
-an empty `build/` at commit 7a489c7 and restarted at three fixes of the global
-route hook (commits d5ac870, 0e66191 and 38d524f) and one of the ECO stage's
-hold margin (commit af79061), each restart redoing only the stages whose inputs
-had changed, and ran through the 1.0 GHz revision's second round. The base
-database is thus built from synthesis to the clock tree at 7a489c7, from global
-route to the final stage at 38d524f, and through its ECO stage at af79061. The
-third round (commit f02b20a) and the sign-off steps of the `make signoff` recipe were then
-run as their own targets, in parallel: `signoff run signoff/mgt.toml --record`
-and `--release`, `make own-checks`, `make clock-report` and `make macro-power`
-on the base, and `make signoff-eco1g` with `--record`, `signoff run
-signoff/mgt_eco.toml --release` and the same own checks on the 1.0 GHz
-revision. These runs were made in that checkout at commits 97959a4 to 06d1da8,
-which changed only the pending list and the 1.0 GHz configuration's frozen
-exceptions. The RTL, synthesis, floorplan, grid and placement are those of the
-clean checkout, unchanged since the third route.
+The figures come from the fourth route with the base ECO's second pass
+(`runs/route_fourth.rst`, `runs/eco_base_second.rst`). `make signoff` was
+started from a clean checkout with an empty `build/` at commit 7a489c7 and
+restarted at three fixes of the global route hook (commits d5ac870, 0e66191
+and 38d524f) and one of the ECO stage's hold margin (commit af79061), each
+restart redoing only the stages whose inputs had changed. The base database is
+thus built from synthesis to the clock tree at 7a489c7, from global route to
+the final stage at 38d524f, and through the ECO stage's first pass at af79061.
+In that build, at commit d2dc6c9, `make eco` ran the new second pass (the first
+pass's inputs were unchanged, and its database was kept as the second pass's
+input, as the run record says) and `make eco1g` redid the three 1.0 GHz rounds.
+The sign-off steps of the `make signoff` recipe were then run as their own
+targets in that checkout, at commits b3bd8d7 (base) and 19f5a14 (1.0 GHz
+revision), which changed only the pending list and the 1.0 GHz configuration's
+frozen exceptions:
+`signoff run signoff/mgt.toml --record` and `--release`, `make own-checks`,
+`make clock-report` and `make macro-power` on the base, and `make
+signoff-eco1g` with `--record`, `signoff run signoff/mgt_eco.toml --release`
+and the same own checks on the 1.0 GHz revision. The RTL, synthesis,
+floorplan, grid and placement are those of the clean checkout, unchanged since
+the third route.
 
 ## Targets and results
 
 | Target | Limit | Base, 960 MHz | 1.0 GHz revision | Where from |
 |---|---|---|---|---|
-| Core clock | 1.0417 ns, 1.000 ns | setup +60.7 ps at SS | setup +23.8 ps at SS at 1.000 ns | sign-off `slack` |
-| Hold at SS, TT, FF | 0 | +10.6, +15.8, -1.1 ps (open, one endpoint) | +12.0, +16.3, +9.3 ps | sign-off `slack` |
+| Core clock | 1.0417 ns, 1.000 ns | setup +60.9 ps at SS | setup +23.5 ps at SS at 1.000 ns | sign-off `slack` |
+| Hold at SS, TT, FF | 0 | +12.0, +16.3, +8.9 ps | +12.1, +16.3, +9.1 ps | sign-off `slack` |
 | Sustained first-bucket lookups | at least 996 per 1,000 cycles | 996 | 996 | sign-off `bench`, `test=workload` |
 | First-bucket latency | at most 9 cycles | 7 (8 behind a maintenance slot) | 7 (8) | sign-off `bench` |
-| Cells | about 50,000 | 37,093 at synthesis, 48,952 placed without fill and taps | 48,967 placed without fill and taps | sign-off `size`, `make vt-share` |
+| Cells | about 50,000 | 37,093 at synthesis, 48,964 placed without fill and taps | 48,968 placed without fill and taps | sign-off `size`, `make vt-share` |
 | SLVT share of cells | at most 35% | 3.1% | 3.1% | `make vt-share` |
-| Cells changed by the ECO | at most 5% | | 18 of 48,952 (0.04%): 15 added, 2 SRAM clock taps resized, 1 Vt swap | `scripts/eco_count.py` |
+| Cells changed by the ECO | at most 5% | | 5 of 48,964 (0.01%): 4 added, 1 Vt swap | `scripts/eco_count.py` |
 | Starting utilization | 52% | 51.95% (55.0% at the end) | same outline | `flow/floorplan.py`, sign-off `placement` |
 | Static drop per rail | at most 3% | VDD 2.08%, VSS 2.07% at 89.1 mW | VDD 2.17%, VSS 2.12% at 91.7 mW | sign-off `ir` and `power` |
 | Clock pin slew at TT | at most 60 ps | 47.3 ps | 47.3 ps | sign-off `clocks` |
 | Port register skew | 5% of the period | 42.0 ps at SS (limit 52.1) | 41.8 ps at SS (limit 50.0) | sign-off `clocks` |
-| SRAM clock lead at FF | at least 35 ps | 32.8 to 97.3 ps (open, one macro) | 40.8 to 97.0 ps | `make clock-report` |
-| Hold at the SRAM inputs, FF | 0 | +40.1 ps | +45.6 ps | `make clock-report` |
+| SRAM clock lead at FF | at least 35 ps | 40.6 to 97.2 ps | 40.9 to 97.0 ps | `make clock-report` |
+| Hold at the SRAM inputs, FF | 0 | +45.8 ps | +45.8 ps | `make clock-report` |
 | Macro power | 3, 5, 9 mW | within 10% each, 66.8 mW for 14 | within 10% each, 68.3 mW for 14 | `make macro-power` |
 | DRC, LVS, routing | clean | 0, 0, 0 | 0, 0, 0 | sign-off `drc`, `lvs`, `routing` |
 | Equivalence to the frozen RTL | proved | passed | passed, and the frozen checks | sign-off `equiv`, `rtl` |
@@ -81,33 +86,29 @@ depend on them are estimates.
 
 ## Open items
 
-Misses, each in `signoff/pending` with its cause:
-
-- Base revision, hold at FF: -1.1 ps on one endpoint, `u_hash.key_e1[61]` to
-  `u_way3.key_e2[61]`. The ECO stage's slew repair put a buffer into the long
-  net that feeds it, and its hold repair then read the path with the whole
-  extracted wire still on the net ahead of the buffer, some 40 ps slower than
-  it is once routed. The fix (estimating the nets that the repairs split before
-  the hold repair, or a second hold pass on the extracted result) was not made:
-  this was the third attempt at the base's hold at FF.
-- Base revision, SRAM clock lead at FF (own check): `u_way1.u_key` leads the
-  mean register arrival by 32.8 ps against 35; hold at its inputs is met by
-  40.1 ps. The clock tree stage placed the tap for the placement estimate's
-  mean, and the global route stage's strengthened and split leaves made the
-  registers 10 ps earlier. The 1.0 GHz revision's third round resizes the tap.
-
-The 1.0 GHz revision has no miss.
+No sign-off check and no own check fails on either revision; `signoff/pending`
+is empty and has been removed.
 
 Weaknesses found and left:
 
-- The ECO sessions (`flow/eco.tcl`, `eco/load.tcl`) read the SDC before the
-  SPEF, so their port budgets count from a register picked on the unannotated
-  tree, and port paths read up to about 40 ps apart from the sign-off (18.6
-  against 60.7 ps of setup at SS on the base). The clock report reads the SPEF
-  first since this route; the ECO scripts were left, since changing them
-  rebuilds both revisions.
+- The ECO stage's first pass (`flow/eco.tcl`) reads the SDC before the SPEF, so
+  its port budgets count from a register picked on the unannotated tree, and
+  its port paths read up to about 40 ps apart from the sign-off. The second
+  pass and the 1.0 GHz rounds (`eco/load.tcl`) read the SPEF before and after
+  the SDC and read the sign-off's figures; the first pass was left, since
+  changing it rebuilds both revisions.
+- The clock tree stage (`flow/post_cts.tcl`) and the ECO stage's first pass
+  walk the port registers in the order of a sort of the timer's object
+  handles, which follows memory addresses. A second clean checkout built at
+  the same thread count took the same clock tree decisions in another order,
+  so its buffers got other names and its databases differ from the first
+  build's from the clock tree stage on (`runs/eco_base_second.rst`). Sorting by
+  name would fix it and changes the clock tree stage, so it was left.
 - The global route hook's timing repair stops with EST-0104 after its clock
   edits and is left to the ECO stage (`runs/route_fourth.rst`).
+- An ECO round's incremental route moves neighbouring wires: hold at FF read
+  about 3 ps under what a round had repaired it to, which the rounds' 12 ps
+  margin covers.
 - The fakeram views are typical only, so SRAM timing, power and drop figures are
   estimates; the Liberty models of the hand-off leave out the SDC's derates and
   take an ideal input transition; the three SPEF files are one extraction,
