@@ -445,10 +445,14 @@ for {set attempt 1} {1} {incr attempt} {
   global_route -start_incremental
   set destroyed {}
   foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    set pin [string map {\\ {}} $pin]
+    # The router prints the database's own name, whose brackets may be escaped.
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+    }
+    if {$inst eq "NULL"} {
+      utl::warn FLW 769 "$pin has no access point, and no instance of that name was found."
       continue
     }
     set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
