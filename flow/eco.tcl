@@ -418,58 +418,6 @@ global_connect
 check_placement
 
 global_route -end_incremental
-
-# DETAILED ROUTING
-# An ECO's detailed route on a routed block can stop with DRT-1231, a pin with no
-# access point, on a net that the ECO did not touch: a second build of the fourth
-# route's commit from a clean checkout stopped so at
-# u_walk.g_entry[4].source[71]$_DFF_P_/D. The router's messages are also written to
-# a file; after such a stop the wires of each net with a pin named in it are
-# destroyed inside another incremental global route, and the router runs again,
-# at most twice more. Any other stop, or one that names no pin, ends the stage.
-set route_messages $::env(ECO_RESULTS)/6_eco_route_messages.log
-for {set attempt 1} {1} {incr attempt} {
-  file delete $route_messages
-  utl::teeFileBegin $route_messages
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]
-  utl::teeFileEnd
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
-    error $message
-  }
-  set channel [open $route_messages]
-  set text [read $channel]
-  close $channel
-  global_route -start_incremental
-  set destroyed {}
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    # The router prints the database's own name, whose brackets may be escaped.
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
-    }
-    if {$inst eq "NULL"} {
-      utl::warn FLW 769 "$pin has no access point, and no instance of that name was found."
-      continue
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend destroyed [$net getName]
-    utl::warn FLW 768 "$pin has no access point; net [$net getName] is routed again."
-  }
-  global_route -end_incremental
-  if {![llength $destroyed]} {
-    error $message
-  }
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 
 write_db $::env(ECO_RESULTS)/6_1_fill.odb

@@ -4,8 +4,9 @@ Second pass of the base ECO, and the 1.0 GHz rounds on it
 The fourth route left the base revision (960 MHz) with two misses: hold of
 -1.1 ps at FF on one endpoint, and an SRAM clock that led the mean register
 arrival by 32.8 ps at FF against the 35 ps of the clock report
-(``runs/route_fourth.rst``). Both had their cause in the ECO stage, after
-routing. This record gives the change, the base revision's sign-off on it, and
+(``runs/route_fourth.rst``). The first had its cause in the ECO stage's
+session, the second in the global route stage's clock edits after the SRAM taps
+were placed; both can be mended on the routed database. This record gives the change, the base revision's sign-off on it, and
 the 1.0 GHz rounds rebuilt on the new base.
 
 Change
@@ -239,3 +240,38 @@ chains, the four-state check on RTL and gates, SLVT 3.1%, each macro within 10%
 of its power (68.30 mW for 14), and the clock report at each corner with
 ``clk`` at 1.0 ns (setup +23.5 ps at SS, 6 endpoints between 20 and 30 ps and
 8 between 30 and 40 ps).
+
+A second build from a clean checkout
+------------------------------------
+
+To see whether the flow rebuilds the result, a second clean checkout with an
+empty ``build/``, at 8 threads like the first, ran ``make global-route`` at
+commit b3bd8d7 and then ``make signoff`` at commit 19f5a14 (the flow's inputs
+are the same at both), the second command held back until the first build's
+1.0 GHz rounds had ended, so that no two detailed routes shared the memory.
+
+- Synthesis, floorplan and placement gave the same databases byte for byte.
+- The clock tree stage took the same decisions (the same 168 moved pins and
+  the same buffered registers, with the same figures), but in another order:
+  ``flow/post_cts.tcl`` walks the port registers in the order of a sort of
+  the timer's object handles, which follows memory addresses. Its new buffers
+  therefore got other names, and the databases differ from there on. The
+  global route stage's hook took the same decisions with the same figures
+  (14 drivers strengthened, 12 leaves split, one tree net left at 277.4 ps).
+- Before the ECO stage the second build read setup +38.5 ps at SS and hold
+  -9.1, -18.5 and -27.3 ps at SS, TT and FF (the first: +37.5 ps; -10.9,
+  -21.5, -29.0 ps). The first pass changed 449 cells (the first build: 489).
+- The first pass's detailed route then stopped with DRT-1231, "Pin
+  u_walk.g_entry[4].source[71]$_DFF_P_/D does not have access point", on a net
+  that the pass had not changed; ``make signoff`` ended there, so the second
+  build has no sign-off.
+- A retry was tried in ``flow/eco.tcl`` (commits 258bf2f and ce757ae): after
+  such a stop, the wires of the net of each pin named were destroyed inside
+  another incremental global route and the router ran again. Its first version
+  found no instance, since the router prints the database's escaped name. The
+  second rerun the whole pass, met the same stop at the same pin, destroyed the
+  wire of ``u_walk.write_source[71]`` and routed again; that route's first
+  iteration ended with 17,046 violations, against 1,426 in the first attempt,
+  and it was stopped unfinished when the work was landed. The retry was taken
+  out again (the flow is as it built the figures above), and the stop stays a
+  known weakness of the ECO stage's detailed route.

@@ -51,7 +51,8 @@ frozen exceptions:
 signoff-eco1g` with `--record`, `signoff run signoff/mgt_eco.toml --release`
 and the same own checks on the 1.0 GHz revision. The RTL, synthesis,
 floorplan, grid and placement are those of the clean checkout, unchanged since
-the third route.
+the third route. A second build of the same flow from another clean checkout
+stopped in the ECO stage's detailed route (Open items).
 
 ## Targets and results
 
@@ -97,13 +98,19 @@ Weaknesses found and left:
   pass and the 1.0 GHz rounds (`eco/load.tcl`) read the SPEF before and after
   the SDC and read the sign-off's figures; the first pass was left, since
   changing it rebuilds both revisions.
-- The clock tree stage (`flow/post_cts.tcl`) and the ECO stage's first pass
-  walk the port registers in the order of a sort of the timer's object
-  handles, which follows memory addresses. A second clean checkout built at
-  the same thread count took the same clock tree decisions in another order,
-  so its buffers got other names and its databases differ from the first
-  build's from the clock tree stage on (`runs/eco_base_second.rst`). Sorting by
+- A second build from a clean checkout (`runs/eco_base_second.rst`) did not
+  rebuild the same databases. The clock tree stage (`flow/post_cts.tcl`) and
+  the ECO stage's first pass walk the port registers in the order of a sort of
+  the timer's object handles, which follows memory addresses: the second build
+  took the same clock tree decisions in another order, its new buffers got
+  other names, and its layout differs from the clock tree stage on. Sorting by
   name would fix it and changes the clock tree stage, so it was left.
+- In that second build the ECO stage's first pass stopped in detailed routing
+  with DRT-1231 (a pin with no access point, on a net that it had not
+  changed), so its `make signoff` did not complete and the second build has no
+  sign-off. A retry that destroyed that net's wire and routed again was tried
+  and did not converge (17,046 violations after its first iteration, against
+  1,426), and was taken out; the ECO stages have no remedy for this stop.
 - The global route hook's timing repair stops with EST-0104 after its clock
   edits and is left to the ECO stage (`runs/route_fourth.rst`).
 - An ECO round's incremental route moves neighbouring wires: hold at FF read
