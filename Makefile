@@ -10,7 +10,8 @@ include eco/eco.mk
 include flow/handoff.mk
 -include tb/bench.mk
 
-.PHONY: check function model-test vectors early signoff scan-shift xcheck xcheck-gates vt-share own-checks macro-power
+.PHONY: check function model-test vectors early signoff scan-shift xcheck xcheck-gates vt-share own-checks macro-power \
+  stage-digests compare-builds
 
 # CI
 check: model-test function flow-check early
@@ -65,3 +66,17 @@ vt-share:
 	$(PYTHON) scripts/vt_share.py $(CHECK_DATABASE)
 
 own-checks: scan-shift xcheck xcheck-gates vt-share
+
+# BUILD COMPARISON
+# A digest of the DEF and the netlist written from every stage's database, and the
+# comparison of two builds' tables (OTHER_DIGESTS names the other build's table).
+STAGE_DIGESTS ?= $(FLOW_BUILD)/stage_digests.tsv
+OTHER_DIGESTS ?=
+
+stage-digests:
+	$(PYTHON) scripts/stage_digests.py write --results $(FLOW_BUILD)/results/asap7/mgt \
+	  --table $(STAGE_DIGESTS) --scratch $(FLOW_BUILD)
+
+compare-builds:
+	test -n "$(OTHER_DIGESTS)" || { echo "OTHER_DIGESTS names no table"; exit 1; }
+	$(PYTHON) scripts/stage_digests.py compare $(STAGE_DIGESTS) $(OTHER_DIGESTS)

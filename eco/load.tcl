@@ -110,7 +110,7 @@ proc eco_report {label} {
 # and each is put back after legalization where no new or moved cell stands.
 set before {}
 set fillers {}
-foreach inst [$block getInsts] {
+foreach inst [lmap entry [lsort -index 0 [lmap inst [$block getInsts] {list [$inst getName] $inst}]] {lindex $entry 1}] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
     lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   } else {

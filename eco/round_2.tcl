@@ -16,7 +16,9 @@ set stronger {
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 }
 set resized {}
-foreach pin [all_registers -clock_pins] {
+# Clock pins in the order of their names, so that every build resizes alike.
+foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} \
+               [all_registers -clock_pins]] {
   set slew [get_property $pin slew_max]
   if {$slew eq "" || $slew <= 62.0 || [get_property $pin direction] ne "input"} {
     continue

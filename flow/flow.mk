@@ -5,7 +5,10 @@ FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/mgt/base
 FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/mgt/base
 FLOW_STAMPS = $(FLOW_BUILD)/stamps
 FLOW_GENERATED = $(FLOW_BUILD)/generated
-FLOW_THREADS ?= 8
+# Every stage runs on 8 threads. The placer, the resizer and the router can take
+# other decisions at another count, so the count is part of every stage's inputs,
+# and a build made at another count (make FLOW_THREADS=N) is another build.
+FLOW_THREADS = 8
 FLOW_HOME ?= /opt/orfs/flow
 
 # The platform sets DONT_USE_CELLS with '=', so the list is given on the command line.
@@ -26,35 +29,42 @@ STAMP = python3 $(FLOW_PROJECT)/flow/stamp.py
 SYNTH_INPUTS = $(or $(VERILOG_FILES),'$(FLOW_PROJECT)/rtl/*.sv') \
   $(FLOW_PROJECT)/constraints/func.sdc \
   $(FLOW_PROJECT)/flow/config.mk@SYNTHESIS,CORNERS \
-  "dont_use=$(FLOW_DONT_USE)"
+  "dont_use=$(FLOW_DONT_USE)" "threads=$(FLOW_THREADS)"
 FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth \
   $(FLOW_PROJECT)/flow/config.mk@FLOORPLAN,REPAIR,ROUTING \
   $(FLOW_PROJECT)/flow/floorplan.py \
   $(FLOW_PROJECT)/flow/scan_swap.tcl \
   $(FLOW_PROJECT)/flow/tapcell.tcl \
-  $(FLOW_PROJECT)/flow/pdn.tcl
+  $(FLOW_PROJECT)/flow/pdn.tcl \
+  "threads=$(FLOW_THREADS)"
 GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan \
   $(FLOW_PROJECT)/flow/config.mk@PLACEMENT,REPAIR \
   $(FLOW_PROJECT)/flow/scan_stitch.tcl \
-  $(FLOW_PROJECT)/flow/global_connect.tcl
+  $(FLOW_PROJECT)/flow/global_connect.tcl \
+  "threads=$(FLOW_THREADS)"
 PLACE_INPUTS = $(FLOW_STAMPS)/global_place \
   $(FLOW_PROJECT)/flow/config.mk@PLACEMENT,REPAIR \
-  $(FLOW_PROJECT)/flow/pre_resize.tcl
+  $(FLOW_PROJECT)/flow/pre_resize.tcl \
+  "threads=$(FLOW_THREADS)"
 
 CTS_INPUTS = $(FLOW_STAMPS)/place \
   $(FLOW_PROJECT)/flow/config.mk@CLOCK\ TREE,REPAIR \
   $(FLOW_PROJECT)/flow/pre_cts.tcl \
-  $(FLOW_PROJECT)/flow/post_cts.tcl
+  $(FLOW_PROJECT)/flow/post_cts.tcl \
+  "threads=$(FLOW_THREADS)"
 GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts \
   $(FLOW_PROJECT)/flow/config.mk@ROUTING,REPAIR \
-  $(FLOW_PROJECT)/flow/post_global_route.tcl
+  $(FLOW_PROJECT)/flow/post_global_route.tcl \
+  "threads=$(FLOW_THREADS)"
 ROUTE_INPUTS = $(FLOW_STAMPS)/global_route \
   $(FLOW_PROJECT)/flow/config.mk@DETAILED\ ROUTE \
-  $(FLOW_PROJECT)/flow/pre_detail_route.tcl
+  $(FLOW_PROJECT)/flow/pre_detail_route.tcl \
+  "threads=$(FLOW_THREADS)"
 FINAL_INPUTS = $(FLOW_STAMPS)/route \
   $(FLOW_PROJECT)/flow/config.mk@FINAL \
   $(FLOW_PROJECT)/flow/pre_final_report.tcl \
-  $(FLOW_PROJECT)/flow/post_final_report.tcl
+  $(FLOW_PROJECT)/flow/post_final_report.tcl \
+  "threads=$(FLOW_THREADS)"
 
 .PHONY: synth floorplan global-place place cts global-route route final eco clock-report layout-image flow-check
 
@@ -148,19 +158,24 @@ final: route
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/mgt/eco
 ECO_REPAIR_INPUTS = $(FLOW_STAMPS)/final \
   $(FLOW_PROJECT)/flow/config.mk@ECO,REPAIR \
-  $(FLOW_PROJECT)/flow/eco.tcl
+  $(FLOW_PROJECT)/flow/eco.tcl \
+  $(FLOW_PROJECT)/eco/extract.tcl \
+  $(FLOW_PROJECT)/eco/reroute.tcl \
+  $(FLOW_PROJECT)/constraints/func.sdc \
+  "dont_use=$(FLOW_DONT_USE)" "threads=$(FLOW_THREADS)"
 ECO_ROUND_INPUTS = $(FLOW_STAMPS)/eco_repair \
   $(FLOW_PROJECT)/flow/config.mk@ECO \
   $(FLOW_PROJECT)/eco/base_round.tcl \
   $(FLOW_PROJECT)/eco/sram_lead.tcl \
   $(FLOW_PROJECT)/eco/load.tcl \
   $(FLOW_PROJECT)/eco/finish.tcl \
+  $(FLOW_PROJECT)/eco/reroute.tcl \
   $(FLOW_PROJECT)/eco/extract.tcl \
   $(FLOW_PROJECT)/scripts/clock_report.tcl \
   $(FLOW_PROJECT)/constraints/func.sdc \
   "dont_use=$(FLOW_DONT_USE)" "threads=$(FLOW_THREADS)"
 ECO_INPUTS = $(FLOW_STAMPS)/eco_round \
-  $(FLOW_PROJECT)/flow/config.mk@FINAL
+  $(FLOW_PROJECT)/flow/config.mk@FINAL "threads=$(FLOW_THREADS)"
 
 .PHONY: eco-repair eco-round
 

@@ -136,7 +136,14 @@ foreach net_name {VDD VSS} {
         }
         incr removed
       } elseif {$low >= $own_low && $high <= $own_high} {
-        foreach box [lsort -unique $cuts] {
+        # Each cut once, in the order of the wire's shapes: a sort of the handles
+        # would follow memory addresses, and the order of removal decides which
+        # records the next shapes take.
+        set unique {}
+        foreach box $cuts {
+          dict set unique $box 1
+        }
+        foreach box [dict keys $unique] {
           odb::dbSBox_destroy $box
         }
         incr inside

@@ -4,6 +4,19 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# ORDER
+# Every list of objects that this hook edits, or names new cells and nets from, is
+# taken in the order of the objects' names, so that every build takes the same
+# decisions in the same order. A sort of the objects themselves would follow their
+# handles, that is memory addresses.
+proc by_name {objects} {
+  return [lmap entry [lsort -index 0 [lmap object $objects {list [$object getName] $object}]] {lindex $entry 1}]
+}
+proc by_full_name {objects} {
+  return [lmap entry [lsort -unique -index 0 [lmap object $objects {list [get_full_name $object] $object}]] \
+            {lindex $entry 1}]
+}
+
 # LONG LEAF NETS
 # Where the tree builder left a leaf net of flops spread wider than 70 um, such as
 # one of a walk context's gated clock that spanned 93 um with two flops, its far
@@ -11,7 +24,7 @@ estimate_parasitics -placement
 # each such leaf becomes the stronger BUFx16f.
 set leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set long_leaves 0
-foreach net [[ord::get_db_block] getNets] {
+foreach net [by_name [[ord::get_db_block] getNets]] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
@@ -178,6 +191,8 @@ foreach net [tree_nets [$block findNet clk]] {
     lappend points [list [$net getName] [corner_arrivals $pin] $x $y [get_full_name $pin]]
   }
 }
+# By pin name, so that of two points equally near the aim the same one wins in every build.
+set points [lsort -index 4 $points]
 
 # The branch from a point to an SRAM: the repeater positions, empty for a direct tap.
 proc branch_repeaters {point pin_x pin_y} {
@@ -244,7 +259,7 @@ proc build_branch {sram point} {
   set block [ord::get_db_block]
   lassign [dict get $taps $sram] tap correction tried
   set index [string range [$tap getName] [string length sram_clock_tap_] end]
-  foreach inst [$block getInsts] {
+  foreach inst [by_name [$block getInsts]] {
     if {[string match "sram_clock_line_${index}_*" [$inst getName]]} {
       set output [[$inst findITerm Y] getNet]
       odb::dbInst_destroy $inst
@@ -373,7 +388,7 @@ proc slow_arrival {pin} {
 set data_inputs [get_ports -filter "direction == input" {req_* res_* scan_in*}]
 set data_outputs [get_ports -filter "direction == output" {req_* res_* scan_out*}]
 set port_pins {}
-foreach cell [lsort -unique [concat [get_fanout -from $data_inputs -endpoints_only -flat -only_cells] \
+foreach cell [by_full_name [concat [get_fanout -from $data_inputs -endpoints_only -flat -only_cells] \
                               [get_fanin -to $data_outputs -startpoints_only -flat -only_cells]]] {
   set pin [get_pins -quiet [get_full_name $cell]/CLK]
   if {$pin ne "" && "clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
@@ -390,7 +405,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
   sta::worst_slack_cmd max
   set port_mean [mean_clock_arrival clk slow]
   set leaves {}
-  foreach net [$block getNets] {
+  foreach net [by_name [$block getNets]] {
     if {[regexp {^clknet_(?:leaf_)?\d+(?:_\d+)*_(clk_regs|u_.*)$} [$net getName] -> root]} {
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {

@@ -25,8 +25,14 @@
 # limit with a BUFx24, and is split in two (below). The timing repair of the stage
 # then runs again on the new tree, and the guides are written again.
 #
+# Nets and pins are taken in the order of their names, so that every build takes the
+# same decisions in the same order and numbers the new leaves alike.
+#
 # ORFS sources this hook inside a procedure.
 set block [ord::get_db_block]
+proc by_name {objects} {
+  return [lmap entry [lsort -index 0 [lmap object $objects {list [$object getName] $object}]] {lindex $entry 1}]
+}
 set buffer_limit 260.0
 set pin_limit 55.0
 set stronger {
@@ -73,7 +79,7 @@ proc clock_driver_loads {net} {
 proc clock_nets_over {buffer_limit pin_limit} {
   sta::worst_slack_cmd max
   set over {}
-  foreach net [[ord::get_db_block] getNets] {
+  foreach net [by_name [[ord::get_db_block] getNets]] {
     if {[$net getSigType] eq "CLOCK"} {
       lassign [clock_driver_loads $net] driver buffer_slew pin_slew
       if {$driver ne "" && ($buffer_slew > $buffer_limit || $pin_slew > $pin_limit)} {
@@ -94,7 +100,8 @@ proc split_leaf {net driver} {
     return ""
   }
   set sinks {}
-  foreach iterm [$net getITerms] {
+  set iterms [lsort -index 0 [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] $iterm}]]
+  foreach iterm [lmap entry $iterms {lindex $entry 1}] {
     if {![$iterm isOutputSignal]} {
       lassign [$iterm getAvgXY] found x y
       lappend sinks [list $iterm $x $y]

@@ -36,7 +36,10 @@ proc clock_port {net} {
 
 set flops {clk {} apb_clk {}}
 set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
+# Flops are taken in the order of their names; every later sort by position is
+# stable, so equal positions stay in that order in every build.
+foreach entry [lsort -index 0 [lmap inst [$block getInsts] {list [$inst getName] $inst}]] {
+  set inst [lindex $entry 1]
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
@@ -79,7 +82,8 @@ proc by_branch {members strip_width} {
     dict lappend branches [lindex $member 3] $member
   }
   set runs {}
-  dict for {net run} $branches {
+  foreach net [lsort [dict keys $branches]] {
+    set run [dict get $branches $net]
     set centre [expr {[tcl::mathop::+ {*}[lmap member $run {lindex $member 0}]] / [llength $run]}]
     lappend runs [list $centre [serpentine $run $strip_width]]
   }

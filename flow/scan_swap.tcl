@@ -9,7 +9,11 @@ set plain_pattern {(^|\.)(u_core_reset|u_apb_reset|u_core_half_reset)\.}
 set swapped 0
 set kept 0
 set by_master {}
-foreach inst [$block getInsts] {
+# Instances are taken in the order of their names, so that the new instances are
+# created in the same order in every build.
+set by_name [lsort -index 0 [lmap inst [$block getInsts] {list [$inst getName] $inst}]]
+foreach entry $by_name {
+  set inst [lindex $entry 1]
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL)$} $master_name -> drive vt]} {
     continue
