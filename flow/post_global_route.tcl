@@ -192,14 +192,21 @@ for {set round 0} {$round < 3} {incr round} {
 utl::info FLW 762 "Strengthened $resized clock drivers and split $split leaves on the global route's parasitics."
 
 if {$resized || $split} {
-  # The stage's own timing repair runs again on the new tree. In a session that
-  # had read a global-routed database without routing it, repair_timing stopped
-  # at once with EST-0104 (inconsistent parasitics state) after the edits; should
-  # it do so here, the stage goes on, and the ECO stage repairs setup and hold on
-  # the extracted layout as it does in any case.
-  if {[catch {repair_timing_helper} message]} {
-    utl::warn FLW 767 "Timing repair after the clock edits did not run: $message"
-  }
+  # The stage's own timing repair runs again on the new tree, to its end. Run on
+  # the clock tree stage's database of the fourth route, with the global route made
+  # in the session, repair_timing stopped at once with EST-0104 (inconsistent
+  # parasitics state) after this hook's edits, again after a second global-route
+  # estimate and after one more incremental route, and ran to its end once a
+  # placement estimate had been made between the edits and the global-route
+  # estimate. With the drivers resized but no leaf split it stopped the same way;
+  # with no edit it did not stop. The resizing is done on the database
+  # (swapMaster), outside the resizer, and the reading here is that the timer then
+  # holds those nets for a parasitic update that only the resizer's own
+  # incremental route gives; the placement estimate clears that, and the
+  # global-route estimate after it gives every net its routed parasitics again.
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  repair_timing_helper
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_repair.rpt
