@@ -4,6 +4,7 @@
 # The last one becomes the fill stage of the flow variant eco1g, whose final stage
 # extracts and streams it again, as for the variant eco.
 ECO1G_ROUNDS = 1 2 3
+# Pinned, as the flow's FLOW_THREADS.
 ECO1G_THREADS = 8
 ECO1G_RESULTS = $(FLOW_BUILD)/results/asap7/mgt/eco1g
 ECO1G_REPORTS = $(FLOW_BUILD)/reports/asap7/mgt/eco1g
@@ -42,6 +43,7 @@ ECO1G_ROUND$(1)_INPUTS = $(FLOW_STAMPS)/eco1g_$(2) \
   $(FLOW_PROJECT)/eco/round_$(1).tcl \
   $(FLOW_PROJECT)/eco/load.tcl \
   $(FLOW_PROJECT)/eco/finish.tcl \
+  $(FLOW_PROJECT)/eco/reroute.tcl \
   $(FLOW_PROJECT)/eco/extract.tcl \
   $(FLOW_PROJECT)/eco/sram_lead.tcl \
   $(FLOW_PROJECT)/scripts/clock_report.tcl \
@@ -69,7 +71,7 @@ $(foreach round,$(ECO1G_ROUNDS),$(eval $(call ECO1G_ROUND,$(round),$(word $(roun
 # FINAL STAGE
 ECO1G_LAST = $(lastword $(ECO1G_ROUNDS))
 ECO1G_INPUTS = $(FLOW_STAMPS)/eco1g_round$(ECO1G_LAST) \
-  $(FLOW_PROJECT)/flow/config.mk@FINAL
+  $(FLOW_PROJECT)/flow/config.mk@FINAL "threads=$(ECO1G_THREADS)"
 
 eco1g: eco1g-round$(ECO1G_LAST)
 	@if $(STAMP) check $(FLOW_STAMPS)/eco1g $(ECO1G_INPUTS) && test -f $(ECO1G_RESULTS)/6_final.odb \

@@ -2,9 +2,11 @@
 # A Vt swap keeps the footprint and the pin shapes, so a swapped cell stays where it
 # is and keeps its wires. New and resized cells are placed again and their nets
 # are routed again.
+# Cells, fillers and rows are taken in the order of their names (rows by their
+# place), so that every build makes the same edits in the same order.
 set moved {}
 set swapped 0
-foreach inst [$block getInsts] {
+foreach inst [lmap entry [lsort -index 0 [lmap inst [$block getInsts] {list [$inst getName] $inst}]] {lindex $entry 1}] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     lappend moved $inst
@@ -60,7 +62,16 @@ foreach inst $moved {
     }
   }
 }
-utl::info FLW 773 "[dict size $rerouted] nets to route again."
+source [file join [file dirname [info script]] reroute.tcl]
+set neighbours 0
+foreach name [eco_neighbour_nets $block $moved] {
+  if {![dict exists $rerouted $name]} {
+    dict set rerouted $name 1
+    incr neighbours
+  }
+}
+eco_destroy_wires $block [dict keys $rerouted]
+utl::info FLW 773 "[dict size $rerouted] nets to route again, $neighbours of them only beside a changed cell."
 
 # FILL
 # Filled before routing, as in the flow, so that the router sees the M1 shapes of
@@ -117,7 +128,9 @@ foreach inst [$block getInsts] {
 }
 set prefix [regsub {^\d+_} [file tail $eco_stem] {}]_filler
 set added 0
-foreach row [$block getRows] {
+set rows [lsort -integer -index 1 [lsort -integer -index 2 [lmap row [$block getRows] {
+  list $row [[$row getBBox] xMin] [[$row getBBox] yMin]}]]]
+foreach row [lmap entry $rows {lindex $entry 0}] {
   set box [$row getBBox]
   set y [$box yMin]
   set cursor [$box xMin]
@@ -156,6 +169,7 @@ check_placement
 
 # ROUTING
 global_route -end_incremental
+eco_check_pins $block [dict keys $rerouted]
 
 # Detailed routing of the whole block takes up to 28 GB. The machine is shared, so
 # the router starts only once 32 GB are available and checks again every 3 minutes.

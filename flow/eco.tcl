@@ -19,6 +19,20 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 # instance's name is left without parasitics by the timer. The clock tree stage
 # names its nets apart, and a database that breaks the rule is refused here.
 set block [ord::get_db_block]
+
+# ORDER
+# Every list of objects that this stage edits, or names new cells and nets from, is
+# taken in the order of the objects' names (rows by their place), so that every
+# build takes the same decisions in the same order. A sort of the objects
+# themselves would follow their handles, that is memory addresses.
+proc by_name {objects} {
+  return [lmap entry [lsort -index 0 [lmap object $objects {list [$object getName] $object}]] {lindex $entry 1}]
+}
+proc by_full_name {objects} {
+  return [lmap entry [lsort -unique -index 0 [lmap object $objects {list [get_full_name $object] $object}]] \
+            {lindex $entry 1}]
+}
+
 set instance_names {}
 foreach inst [$block getInsts] {
   dict set instance_names [$inst getName] 1
@@ -29,34 +43,39 @@ foreach net [$block getNets] {
   }
 }
 
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-
 # PARASITICS
 # Extracted again with the platform's rules, as the final stage does, but in a
-# session of its own on a copy of the database: the extractor rewrites
-# the encoding of the wires in the database that it reads, and the router, run
-# after an extraction in the same session, met 850,000 violations a third of the
-# way through its first pass.
+# session of its own on a copy of the database (eco/extract.tcl, which also sets the
+# platform's via resistance as the sign-off does): the extractor rewrites the
+# encoding of the wires in the database that it reads, and the router, run after an
+# extraction in the same session, met 850,000 violations a third of the way through
+# its first pass.
 file mkdir $::env(ECO_RESULTS)
 write_db $::env(ECO_RESULTS)/6_eco_input.odb
-set script [open $::env(ECO_RESULTS)/6_eco_extract.tcl w]
-puts $script "read_db $::env(ECO_RESULTS)/6_eco_input.odb"
-puts $script "define_process_corner -ext_model_index 0 X"
-puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-puts $script "write_spef $::env(ECO_RESULTS)/6_eco_input.spef"
-close $script
-set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-exec $openroad -no_init -no_splash -exit -threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}] $::env(ECO_RESULTS)/6_eco_extract.tcl \
-  > $::env(ECO_RESULTS)/6_eco_extract.log 2>@1
-if {![file exists $::env(ECO_RESULTS)/6_eco_input.spef]} {
+set ::env(EXTRACT_DATABASE) $::env(ECO_RESULTS)/6_eco_input.odb
+set ::env(EXTRACT_SPEF) $::env(ECO_RESULTS)/6_eco_input.spef
+file delete $::env(EXTRACT_SPEF)
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+  $::env(PROJECT_DIR)/eco/extract.tcl > $::env(ECO_RESULTS)/6_eco_extract.log 2>@1
+if {![file exists $::env(EXTRACT_SPEF)]} {
   utl::error FLW 758 "The extraction wrote no SPEF; see 6_eco_extract.log."
 }
+
+# CONSTRAINTS
+# The parasitics are read before the SDC, as the sign-off and eco/load.tcl read
+# them, so that the port budgets count from the register that the SDC picks on the
+# extracted clock tree, and again after it, since a load that the SDC sets after a
+# SPEF is timed wrongly until the SPEF is read again.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_RESULTS)/6_eco_input.spef
+  read_spef -corner $corner $::env(EXTRACT_SPEF)
 }
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(EXTRACT_SPEF)
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc eco_report {label} {
@@ -80,7 +99,7 @@ foreach inst [$block getInsts] {
 # is put back later where no new or moved cell stands, so that the wires routed
 # around the old decap cells find them where they were.
 set fillers {}
-foreach inst [$block getInsts] {
+foreach inst [by_name [$block getInsts]] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
     lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
@@ -98,7 +117,7 @@ sta::worst_slack_cmd max
 set mean [mean_clock_arrival clk slow]
 set data_inputs [get_ports -filter "direction == input" {req_* res_* scan_in*}]
 set data_outputs [get_ports -filter "direction == output" {req_* res_* scan_out*}]
-set port_cells [lsort -unique [concat [get_fanout -from $data_inputs -endpoints_only -flat -only_cells] \
+set port_cells [by_full_name [concat [get_fanout -from $data_inputs -endpoints_only -flat -only_cells] \
   [get_fanin -to $data_outputs -startpoints_only -flat -only_cells]]]
 set port_pins {}
 foreach cell $port_cells {
@@ -114,7 +133,7 @@ proc slow_arrival {pin} {
   return [expr {[dict exists $found clk slow] ? [sta::time_sta_ui [dict get $found clk slow]] : ""}]
 }
 set leaves {}
-foreach net [$block getNets] {
+foreach net [by_name [$block getNets]] {
   if {[regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> root]} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -138,7 +157,7 @@ foreach net [$block getNets] {
 # four moved pins, since the clock tree stage's balancing crowded one leaf with 48.
 # Each um of wire to the new leaf is taken as 0.1 ps at SS.
 set moves {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [by_full_name [all_registers -clock_pins]] {
   if {[get_property $pin direction] ne "input"} {
     continue
   }
@@ -203,7 +222,7 @@ foreach move $moves {
 set stronger {BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set slew_limit [expr {320.0 * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 set strengthened {}
-foreach pin [get_pins -quiet {clkbuf_*/A sram_clock_*/A port_clock_delay_*/A}] {
+foreach pin [by_full_name [get_pins -quiet {clkbuf_*/A sram_clock_*/A port_clock_delay_*/A}]] {
   set slew [get_property $pin slew_max]
   if {$slew eq "" || $slew <= $slew_limit} {
     continue
@@ -276,7 +295,7 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 # PLACEMENT OF THE NEW AND RESIZED CELLS
 # Every cell that kept its master is locked, so that only the others move.
 set changed {}
-foreach inst [$block getInsts] {
+foreach inst [by_name [$block getInsts]] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -322,7 +341,16 @@ foreach name $clock_nets {
     }
   }
 }
-utl::info FLW 751 "[llength $rerouted] nets to route again."
+source $::env(PROJECT_DIR)/eco/reroute.tcl
+set neighbours 0
+foreach name [eco_neighbour_nets $block $changed] {
+  if {$name ni $rerouted} {
+    lappend rerouted $name
+    incr neighbours
+  }
+}
+eco_destroy_wires $block $rerouted
+utl::info FLW 751 "[llength $rerouted] nets to route again, $neighbours of them only beside a changed cell."
 
 # FILL
 # Before routing, as in the flow, so that the router sees the M1 shapes of the
@@ -380,7 +408,9 @@ foreach inst [$block getInsts] {
   dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
 }
 set added 0
-foreach row [$block getRows] {
+set rows [lsort -integer -index 1 [lsort -integer -index 2 [lmap row [$block getRows] {
+  list $row [[$row getBBox] xMin] [[$row getBBox] yMin]}]]]
+foreach row [lmap entry $rows {lindex $entry 0}] {
   set box [$row getBBox]
   set y [$box yMin]
   set cursor [$box xMin]
@@ -418,6 +448,7 @@ global_connect
 check_placement
 
 global_route -end_incremental
+eco_check_pins $block $rerouted
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 
 write_db $::env(ECO_RESULTS)/6_1_fill.odb

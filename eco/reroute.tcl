@@ -1,0 +1,111 @@
+# NETS ROUTED AGAIN AROUND THE CHANGED CELLS
+# Sourced by flow/eco.tcl and eco/finish.tcl before their incremental detailed
+# route.
+#
+# Why the neighbours' nets too: in a second clean build the base ECO stage's route
+# stopped in its second optimization iteration with DRT-1231, "Pin
+# u_walk.g_entry[4].source[71]$_DFF_P_/D does not have access point". That flop had
+# not moved and its net, u_walk.write_source[71], had not been changed; the pass
+# had placed the hold buffer hold18664 0.49 um to its left, where a DECAPx6 had
+# stood, and two more in the rows above and below. Pin access was not lost: a
+# pin_access run on the database just before that route, and the router's own,
+# found no pin without an access point, and the flop's preferred access point for
+# D was the same as in the routed database (on M1, 0.405 um into the cell). The
+# flop's D pin, as its SE and SI pins, also has a shape on M2, and the flow's
+# detailed route had reached it there, planar on M2, 0.297 um into the cell,
+# which is not an access point. In an incremental route such a net keeps its old
+# wire; when a worker of the search and repair rips it up, here because of the new
+# buffers' wires beside it, it finds no access point where the old wire meets the
+# pin and the router stops. The other clean build stopped the same way at
+# u_hash.key_e1[7]$_DFF_P_/D, again a pin with an M2 shape.
+#
+# So the wires of every signal net that reaches a cell beside a changed cell are
+# taken out too, and those nets are routed again from their access points. Beside
+# means within 1 um along the row, in the changed cell's row or the rows above and
+# below. Clock nets keep their wires: no register's clock pin has a shape on M2,
+# and routing them again would move the clock after hold has been repaired.
+proc eco_neighbour_nets {block changed} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(1.0 * $dbu)}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set found {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] - $reach}]
+    set right [expr {[$box xMax] + $reach}]
+    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+      if {![dict exists $rows $y]} {
+        continue
+      }
+      foreach entry [dict get $rows $y] {
+        lassign $entry x0 x1 other
+        if {$x1 < $left || $x0 > $right} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set found [$net getName] $other
+          }
+        }
+      }
+    }
+  }
+  return [lsort [dict keys $found]]
+}
+
+# Takes out the wires of the named nets; returns how many had one.
+proc eco_destroy_wires {block names} {
+  set count 0
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# PIN ACCESS
+# Before the route, every pin of every net to be routed again, which covers the
+# signal pins of the changed cells and of the cells beside them, must have an
+# access point, and no such net may keep a wire, so that the router starts every
+# one of them from its access points. The stage stops here, with the pins named,
+# rather than in the router.
+proc eco_check_pins {block names} {
+  pin_access
+  set failures {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      lappend failures "net $name is not in the database"
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      lappend failures "net $name still has its wire"
+    }
+    foreach iterm [$net getITerms] {
+      # A macro's pins are reached on their own layer and are not checked here.
+      if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+        continue
+      }
+      if {[llength [$iterm getPrefAccessPoints]] == 0} {
+        lappend failures "pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no access point"
+      }
+    }
+  }
+  if {[llength $failures]} {
+    utl::error FLW 779 "[llength $failures] pins or nets not ready for the incremental route,\
+      first [join [lrange $failures 0 4] {; }]."
+  }
+  utl::info FLW 778 "[llength $names] nets to route again, every pin with an access point."
+}
