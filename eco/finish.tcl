@@ -171,18 +171,7 @@ check_placement
 global_route -end_incremental
 eco_check_pins $block [dict keys $rerouted]
 
-# Detailed routing of the whole block takes up to 28 GB. The machine is shared, so
-# the router starts only once 32 GB are available and checks again every 3 minutes.
-while 1 {
-  set meminfo [open /proc/meminfo]
-  regexp {MemAvailable:\s+(\d+) kB} [read $meminfo] -> available
-  close $meminfo
-  if {$available >= 32 * 1024 * 1024} {
-    break
-  }
-  utl::info FLW 776 "[expr {$available / 1048576}] GB available, waiting for 32 GB before detailed routing."
-  after 180000
-}
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow route_memory.tcl]
 set drc_report $::env(REPORTS_DIR)/[file tail $eco_stem]_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 

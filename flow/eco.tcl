@@ -449,6 +449,7 @@ check_placement
 
 global_route -end_incremental
 eco_check_pins $block $rerouted
+source $::env(PROJECT_DIR)/flow/route_memory.tcl
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 
 write_db $::env(ECO_RESULTS)/6_1_fill.odb

@@ -59,6 +59,7 @@ GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts \
 ROUTE_INPUTS = $(FLOW_STAMPS)/global_route \
   $(FLOW_PROJECT)/flow/config.mk@DETAILED\ ROUTE \
   $(FLOW_PROJECT)/flow/pre_detail_route.tcl \
+  $(FLOW_PROJECT)/flow/route_memory.tcl \
   "threads=$(FLOW_THREADS)"
 FINAL_INPUTS = $(FLOW_STAMPS)/route \
   $(FLOW_PROJECT)/flow/config.mk@FINAL \
@@ -161,6 +162,7 @@ ECO_REPAIR_INPUTS = $(FLOW_STAMPS)/final \
   $(FLOW_PROJECT)/flow/eco.tcl \
   $(FLOW_PROJECT)/eco/extract.tcl \
   $(FLOW_PROJECT)/eco/reroute.tcl \
+  $(FLOW_PROJECT)/flow/route_memory.tcl \
   $(FLOW_PROJECT)/constraints/func.sdc \
   "dont_use=$(FLOW_DONT_USE)" "threads=$(FLOW_THREADS)"
 ECO_ROUND_INPUTS = $(FLOW_STAMPS)/eco_repair \
@@ -170,6 +172,7 @@ ECO_ROUND_INPUTS = $(FLOW_STAMPS)/eco_repair \
   $(FLOW_PROJECT)/eco/load.tcl \
   $(FLOW_PROJECT)/eco/finish.tcl \
   $(FLOW_PROJECT)/eco/reroute.tcl \
+  $(FLOW_PROJECT)/flow/route_memory.tcl \
   $(FLOW_PROJECT)/eco/extract.tcl \
   $(FLOW_PROJECT)/scripts/clock_report.tcl \
   $(FLOW_PROJECT)/constraints/func.sdc \

@@ -5,3 +5,4 @@
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+source $::env(PROJECT_DIR)/flow/route_memory.tcl
