@@ -169,7 +169,7 @@ check_placement
 
 # ROUTING
 global_route -end_incremental
-eco_check_pins $block [dict keys $rerouted]
+eco_check_pins $block $moved [dict keys $rerouted]
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow route_memory.tcl]
 set drc_report $::env(REPORTS_DIR)/[file tail $eco_stem]_drc.rpt

@@ -76,22 +76,34 @@ proc eco_destroy_wires {block names} {
 }
 
 # PIN ACCESS
-# Before the route, every pin of every net to be routed again, which covers the
-# signal pins of the changed cells and of the cells beside them, must have an
-# access point, and no such net may keep a wire, so that the router starts every
-# one of them from its access points. The stage stops here, with the pins named,
-# rather than in the router.
-proc eco_check_pins {block names} {
-  pin_access
+# Before the route, the stage checks on its own what the steps above should have
+# made: no signal net of a changed cell, or of a cell beside one, keeps a wire, and
+# every pin of every net to be routed again has an access point. It stops here,
+# with the nets and pins named, rather than in the router. Run on the database on
+# which the second clean build's router stopped, it named u_walk.write_source[71]
+# among the neighbours' nets that kept their wires.
+proc eco_check_pins {block changed names} {
   set failures {}
+  set required [eco_neighbour_nets $block $changed]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend required [$net getName]
+      }
+    }
+  }
+  foreach name [lsort -unique $required] {
+    if {[[$block findNet $name] getWire] ne "NULL"} {
+      lappend failures "net $name still has its wire"
+    }
+  }
+  pin_access
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       lappend failures "net $name is not in the database"
       continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      lappend failures "net $name still has its wire"
     }
     foreach iterm [$net getITerms] {
       # A macro's pins are reached on their own layer and are not checked here.
@@ -104,8 +116,9 @@ proc eco_check_pins {block names} {
     }
   }
   if {[llength $failures]} {
-    utl::error FLW 779 "[llength $failures] pins or nets not ready for the incremental route,\
+    utl::error FLW 779 "[llength $failures] nets or pins not ready for the incremental route,\
       first [join [lrange $failures 0 4] {; }]."
   }
-  utl::info FLW 778 "[llength $names] nets to route again, every pin with an access point."
+  utl::info FLW 778 "[llength $names] nets to route again, none of the changed cells' or their\
+    neighbours' signal nets with a wire, every pin with an access point."
 }

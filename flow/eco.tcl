@@ -448,7 +448,7 @@ global_connect
 check_placement
 
 global_route -end_incremental
-eco_check_pins $block $rerouted
+eco_check_pins $block $changed $rerouted
 source $::env(PROJECT_DIR)/flow/route_memory.tcl
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 
