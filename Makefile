@@ -29,19 +29,33 @@ early: global-place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 # SIGN-OFF
-# Both revisions are built first, the base through its timing ECO and the 1.0 GHz
-# revision through its rounds. Every check of both runs, and the target fails at
-# the end if any of them failed.
-signoff: eco eco1g
+# The base revision is built through its timing ECO first. Its sign-off and own
+# checks then run while the 1.0 GHz revision's rounds are built (two jobs; every
+# detailed route waits for its memory), and the 1.0 GHz revision's checks follow
+# its rounds. Every check of both runs, and the target fails at the end if any of
+# them failed. The base branch's output goes to build/signoff_base.log.
+signoff: eco
+	@$(MAKE) --no-print-directory -k -j2 signoff-base-checks signoff-eco1g-checks
+
+.PHONY: signoff-base-checks signoff-eco1g-checks
+signoff-base-checks: eco
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || failed=1; \
-	$(MAKE) --no-print-directory own-checks CHECK_DATABASE=$(ECO_RESULTS)/6_final.odb || failed=1; \
-	$(MAKE) --no-print-directory clock-report || failed=1; \
-	$(MAKE) --no-print-directory macro-power || failed=1; \
+	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || failed=1; \
+	  $(MAKE) --no-print-directory own-checks CHECK_DATABASE=$(ECO_RESULTS)/6_final.odb || failed=1; \
+	  $(MAKE) --no-print-directory clock-report || failed=1; \
+	  $(MAKE) --no-print-directory macro-power || failed=1; \
+	} > build/signoff_base.log 2>&1; \
+	cat build/signoff_base.log; \
+	echo "base revision: sign-off and own checks $$(test $$failed = 0 && echo passed || echo FAILED)"; \
+	exit $$failed
+
+signoff-eco1g-checks: eco1g
+	@failed=0; \
 	$(MAKE) --no-print-directory signoff-eco1g || failed=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_DATABASE=$(ECO1G_DATABASE) || failed=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DATABASE=$(ECO1G_DATABASE) CLOCK_PERIOD=1000.0 || failed=1; \
 	$(MAKE) --no-print-directory macro-power SIGNOFF_OUT=$(ECO1G_SIGNOFF_OUT) || failed=1; \
+	echo "1.0 GHz revision: sign-off and own checks $$(test $$failed = 0 && echo passed || echo FAILED)"; \
 	exit $$failed
 
 # Each macro's power in the sign-off run against its planned 3, 5 or 9 mW

@@ -15,7 +15,9 @@ FLOW_HOME ?= /opt/orfs/flow
 # DFFHQx4 is barred because it has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# -j1: a stage of OpenROAD-flow-scripts runs its steps one after another, also
+# when the project's make runs two jobs (make signoff).
+ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
   WORK_HOME=$(FLOW_BUILD) \
   FLOW_GENERATED=$(FLOW_GENERATED) \
