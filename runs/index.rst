@@ -144,6 +144,16 @@ clock tree is with ideal clocks. Area counts cells, taps and macros.
      - 0
      - 0
      - 24,979
+   * - :doc:`rebuild_order`
+     - Flow with name-ordered edits, two clean builds side by side
+     - Final stage (A and B, the same), then the base ECO's first pass,
+       stopped with DRT-1231 in build A
+     - +38.1
+     - 0
+     - +6.4
+     - 0
+     - 0
+     -
 
 Function checks:
 

@@ -1,0 +1,295 @@
+Flow changes for a repeatable rebuild, and the build that tried them
+====================================================================
+
+Release 1.1 was signed off from a build pieced together over restarts at eight
+commits, and two builds from other clean checkouts did not rebuild it: the
+clock tree stage took its decisions in another order, and the base ECO stage's
+first pass then stopped in detailed routing with DRT-1231
+(``runs/eco_base_second.rst``). This record gives the flow changes made for
+release 1.2, the experiments that found the causes, and what the builds made
+with them showed. No target and no RTL changed.
+
+Changes
+-------
+
+Object order (commit 50d92e4)
+  Every list of objects that a script of the flow edits, or names new cells
+  and nets from, is now taken in the order of the objects' names, and every
+  sort by a figure keeps that order for equal figures (Tcl's sort is stable):
+
+  - ``flow/scan_swap.tcl``: flops swapped to scan flops, and so created, by
+    name;
+  - ``flow/scan_stitch.tcl``: flops collected by name before the sorts by
+    position; the runs of one clock branch by net name before the sort by
+    their centre;
+  - ``flow/pdn.tcl``: the V8 cuts of a macro's supply stack removed in the
+    order of the wire's shapes; the old ``lsort -unique`` of the shapes'
+    handles followed memory addresses, and the order of removal decides which
+    records the next shapes take;
+  - ``flow/pre_cts.tcl`` and ``flow/post_cts.tcl``: macros, clock nets, leaf
+    nets, tree points (by pin name, so that of two points equally near the aim
+    the same one wins), removed repeaters, and the port registers, which were
+    an ``lsort -unique`` of timer handles;
+  - ``flow/post_global_route.tcl``: clock nets over the limits by name, which
+    also numbers the split leaves alike, and the clock pins of a split leaf by
+    instance name before the sort by position;
+  - ``flow/eco.tcl``: filler and decap cells, port cells (an ``lsort -unique``
+    of handles before), leaf nets, register clock pins, clock buffer pins,
+    changed cells, and rows by their place;
+  - ``eco/load.tcl`` (fillers), ``eco/finish.tcl`` (changed cells, rows) and
+    ``eco/round_2.tcl`` (register clock pins).
+
+  The thread count is fixed at 8 (``FLOW_THREADS``, ``ECO1G_THREADS``) and is
+  part of every stage's inputs, so a build at another count rebuilds every
+  stage.
+
+Read order of the first ECO pass (commit adf9059)
+  ``flow/eco.tcl`` reads the SPEF, the SDC and the SPEF again, as
+  ``eco/load.tcl`` and the sign-off do, and extracts with ``eco/extract.tcl``,
+  which sets the platform's via resistance as the sign-off does.
+
+Global route hook (commit 4a721ce)
+  A placement estimate and then a global-route estimate are made after the
+  clock edits and before the stage's timing repair, and that repair is no
+  longer caught: a stop of it stops the stage.
+
+ECO routes (commits adf9059, 7c03937; not enough, see DRT-1231 below)
+  Every ECO route (``flow/eco.tcl`` and ``eco/finish.tcl``, through
+  ``eco/reroute.tcl``) also takes out the wires of the signal nets that reach
+  a cell beside a changed cell (within 1 um along the row, in its row or the
+  rows above and below), and a check before the route recomputes those nets
+  and the changed cells' own, requires every one of them without a wire, runs
+  pin access and requires an access point on every pin of every net to be
+  routed; it stops with FLW-0779 and the nets or pins named.
+
+Memory (commit 7e7015a)
+  Every detailed route, the flow's and the ECO stages', starts only once 32 GB
+  are available (``flow/route_memory.tcl``), so that two builds can run side by
+  side with their routes apart.
+
+Build comparison (commit 50d92e4)
+  ``make stage-digests`` writes the SHA-256 of the DEF and of the Verilog
+  netlist that OpenROAD writes from each stage's database, fifteen stages from
+  synthesis to the 1.0 GHz revision's final stage, and ``make compare-builds
+  OTHER_DIGESTS=...`` compares two builds' tables stage by stage. It fails on a
+  stage that differs, is missing, or appears in one table only
+  (``tests/test_stage_digests.py`` gives it each of those bad inputs). The
+  GDS files are not compared, since their headers carry the time of writing.
+
+EST-0104 in the global route hook
+---------------------------------
+
+The hook strengthens and splits clock drivers on the global route's
+parasitics and then runs the stage's timing repair again. On every build so
+far that repair stopped at once with ``[ERROR EST-0104] inconsistent
+parasitics state`` and was caught. The cause was read from runs of the hook on
+the fourth route's clock tree database (``4_cts.odb`` of the release 1.1
+build), with the global route made in the session and the stage's own
+repairs left out, at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Edits
+     - Then, before ``repair_timing``
+     - Result
+   * - a
+     - 14 drivers resized, 12 leaves split
+     - nothing; a second global-route estimate; one more incremental route
+       and estimate
+     - EST-0104 each time
+   * - a
+     - (same session)
+     - a placement estimate, then a global-route estimate
+     - the repair ran (38 buffers inserted, 437 cells resized in its setup
+       part)
+   * - c
+     - none (incremental route and legalization only)
+     - global-route estimate
+     - the repair ran
+   * - d
+     - 14 drivers resized, no leaf split
+     - global-route estimate
+     - EST-0104
+   * - f
+     - the committed hook
+     - placement estimate, then global-route estimate
+     - the repair ran through setup and into hold repair; the run was stopped
+       there, as the session had skipped the stage's own repairs and had 529
+       failing endpoints to mend
+
+So the resizing of drivers on the database (``swapMaster``, outside the
+resizer) is what leaves the state that the repair refuses, and a placement
+estimate between the edits and the global-route estimate clears it. Reading:
+the timer keeps the resized drivers' nets for a parasitic update that only the
+resizer's own incremental route gives. The hook's repair in the builds below
+ran to its end.
+
+Clock wire estimate against the global route
+--------------------------------------------
+
+The clock tree stage estimates every clock wire with M5's resistance and
+capacitance (``set_wire_rc -clock -layer M5``). Read on the same session's
+global route (run e), for the 969 clock nets:
+
+- The tree's wires lie on M4 (7,702 um of guides), M5 (4,294 um) and M6
+  (1,100 um). M4 has 5% more resistance and 10% more capacitance per um than
+  M5. Estimated on M4 instead of M5, the worst load slew of a net rises by 0
+  to 10%.
+- The global route's worst load slew is 1.09 times the M5 estimate at the
+  median over the clock nets and 1.15 times at the 90th percentile. The nets
+  far over it are nets whose routed wire is much longer than the estimate's
+  Steiner tree: wire capacitance on the global route against the estimate (run
+  g) 37.9 against 21.6 fF on clknet_0_clk_regs, 25.3 against 11.9 fF on
+  clknet_5_5_0_clk_regs, 28.5 against 12.5 fF on clknet_5_6_0_clk_regs, 24.2
+  against 10.9 fF on clknet_leaf_41_clk_regs; their slews read 183 against 87,
+  107 against 54, 97 against 49 and 99 against 40 ps.
+- Leaf nets are routed on M2 and M3 as well: clknet_leaf_251_clk_regs had
+  guides on M1 to M3 only, though the clock nets' layers start at M4, and read
+  89 ps on the global route against 78 ps estimated with the same wire
+  capacitance (18.5 fF); M2 and M3 have 2.4 and 1.9 times M5's resistance.
+
+So the layer of the estimate is not what makes the tree miss its slew on the
+global route: the routed length of a few nets and the lower layers of the leaf
+nets are. The estimate was left at M5, and the hook still mends those nets;
+how many drivers it changed in each build is given below.
+
+DRT-1231 in the base ECO's first pass
+-------------------------------------
+
+The second clean build's stop was reproduced on its own final database
+(``flow/eco.tcl`` as at commit bd9cea0, 8 threads, the database written just
+before the detailed route): the same 449 new or resized cells, 856 nets to
+route again, and, in three earlier runs of the stage, the same stop.
+
+- The flop ``u_walk.g_entry[4].source[71]$_DFF_P_`` (SDFHx1) did not move and
+  its D net ``u_walk.write_source[71]`` was not changed. The pass had put the
+  hold buffer hold18664 0.49 um to its left, where the decap FILLER_242_6464
+  (DECAPx6) had stood, with plain fillers in between, and hold buffers
+  hold18832 and hold18833 in the rows below and above.
+- Pin access was not lost: ``pin_access`` on that database found every pin of
+  the design with an access point (0 of 162,873 pins without), as did the
+  router's own pin access, and the flop's preferred access point for D was the
+  same as in the routed database, on M1 0.405 um into the cell.
+- The flop's D pin has a shape on M2 as well (SDFHx1's D, SE and SI do; no
+  register's clock pin does). The flow's detailed route had reached D there,
+  planar on M2, ending 0.297 um into the cell, which is not an access point.
+- In an incremental route an unchanged net keeps its old wire. When a worker
+  of the search and repair ripped ``u_walk.write_source[71]`` up, around the
+  new buffers' wires, it found no access point where the old wire met the pin,
+  and the router stopped. A third clean build, of commit bd9cea0, stopped at
+  ``u_hash.key_e1[7]$_DFF_P_/D``, whose preferred access point is on M2 too.
+
+The fix takes out the wires of the changed cells' neighbours' signal nets as
+well, so that every net near a change is routed from its access points. On the
+reproduced database it took out 4,180 more wires (5,014 nets to route in all)
+and the route converged: 6,897, 420, 183, 1 and 0 violations after its
+iterations, 36 min at 8 threads, peak 27.4 GB, against the stop in the second
+optimization iteration at 157 violations before. A cell placed over the flop's
+D pin (a BUFx2 0.216 um into the cell) did not take its access point away
+(``pin_access`` still found one), so the check does not rest on pin access
+alone. The check before the route, run on the database on which the router had
+stopped, failed as it should: FLW-0779, 4,180 nets that kept their wires,
+``u_walk.write_source[71]`` among them.
+
+This is not enough. In build A (below) the first pass rerouted 1,735 nets,
+1,482 of them beside its 114 changed cells, its check before the route passed,
+and its detailed route still stopped with DRT-1231 in the second optimization
+iteration, at 254 violations: "Pin u_walk.g_entry[1].port[4]$_DFF_P_/D does
+not have access point". That flop (SDFHx1, orientation FS) is reached by its
+unchanged net ``u_walk.write_port[4]`` in the same way, planar on the D pin's
+M2 shape 0.315 um into the cell, while its preferred access point lies
+0.405 um in. Rerun up to the route on A's final database (the pass is
+repeatable: the same 114 cells and 1,735 nets), the net had kept its wire; the
+nearest changed cell, the hold buffer hold18198, stood 0.4 um across and ten
+rows (2.7 um) below the flop, outside the neighbourhood of one row, and 33
+rerouted nets had a pin within 5 um of it.
+
+The mechanism is thus as read above, but it is not confined to the cells beside
+a change: a worker of the search and repair rips up the nets of its whole
+region, and the rerouted nets reach well beyond their cells. Read on build A's
+routed database, 19,631 of the 23,475 signal pins that have a shape on M2
+(SDFHx1's SE, SI and D) are reached off their preferred access point, on 11,994
+nets, a quarter of the block's nets; any of them ripped up in an incremental
+route can stop the router. So the base ECO stage still has no remedy for this
+stop. What is left to try, in the order of its cost: take out, before every
+ECO route, the wires of every net that reaches a pin off its access point (a
+route of about 12,000 nets); route the block again in full in the first ECO
+pass, which has most of the changes; or keep the flow's own route from reaching
+pins planar on M2. None has been tried.
+
+Builds
+------
+
+Two clean checkouts, A and B, each with an empty ``build/`` at 8 threads, run
+side by side on the one machine. Both were made up to placement at commit
+50d92e4. A's clock tree and global route ran at adf9059 and its detailed route,
+final stage and base ECO at 7c03937; B's clock tree and global route ran at
+7e7015a and its detailed route and final stage at 3f4946b. The stage inputs of
+each stage were the same in both builds: the commits between them changed only
+later stages' scripts, the sign-off recipe and how the flow's stages are
+started.
+
+What the new flow did in build A, against release 1.1's build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.1's build
+     - Build A
+   * - Clock tree: port registers balanced (two passes)
+     - 99 then 100 delayed, 127 then 41 moved; from -15.2 to +59.2 ps of the
+       mean at SS after the second pass
+     - the same counts and spread, taken in name order
+   * - Global route hook: drivers strengthened, leaves split, left over the
+       limits
+     - 14, 12, 1 (clknet_5_21_0_clk_regs, 277 ps, a BUFx24 already)
+     - 19, 16, 1 (the same net)
+   * - Global route hook: timing repair after the clock edits
+     - stopped with EST-0104
+     - ran to its end: 5 setup endpoints (4 cells resized), 298 hold
+       endpoints (495 hold buffers)
+   * - Detailed route
+     - about 45 min
+     - 55 min 47 s, peak 29.9 GB, 0 violations
+   * - Final stage, extracted, read as the sign-off reads it (ECO first pass
+       "before")
+     - setup +37.5/+166.8/+233.1 ps, hold -10.9/-21.5/-29.0 ps (SS/TT/FF;
+       SDC read before the SPEF)
+     - setup +38.1/+181.3/+241.1 ps, hold +5.2/+9.0/+6.4 ps
+   * - ECO first pass: clock pins moved, clock delays added, cells changed,
+       nets routed again
+     - 15, 4, 489, 932
+     - 44, 0, 114, 1,735 (1,482 of them beside a changed cell); the pre-route
+       check passed
+   * - ECO first pass: detailed route
+     - 0 violations (in this build; two other clean builds stopped with
+       DRT-1231)
+     - 4,705, then 294 violations after the first two iterations; stopped
+       with DRT-1231 in the third at 254 (above)
+
+Stage by stage, A against B (``scripts/stage_digests.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - A against B
+   * - 1_synth, 2_floorplan, 3_3_place_gp, 3_place, 4_cts, 5_1_grt, 5_route,
+       6_final
+     - same DEF and netlist
+   * - eco/6_eco_repair and later
+     - not compared: B was stopped after its final stage, so that its routes
+       would not hold back A's ECO stages and sign-off
+
+B's detailed route waited for A's to end, and A's ECO first pass then waited
+for B's route. B's clock tree and global route stages took 227 and 1,867 s
+against A's 230 and 1,881 s.
+
+The global route stage's databases differ in 151,426 bytes although their
+DEF, netlist and route guides (``route.guide``, written by the hook) are the
+same, and so is the preferred access point of every one of the 161,286 pins
+that have one. What the differing bytes hold was not read. Up to the clock tree
+stage the databases are the same byte for byte.

@@ -19,20 +19,39 @@ cells around it, and the shading is approximate.
 
 ## Status
 
-Both revisions are signed off. The base revision (960 MHz) reads SIGNOFF PASS
-on `signoff/mgt.toml` (28 checks passed with `--record`, and 29 with
-`--release`, the release bars, which compare the figures with the record), and
-the 1.0 GHz revision SIGNOFF PASS on `signoff/mgt_eco.toml` (29 checks passed
-with `--record`, 30 with `--release`). Every own check passes on
-both databases, among them the clock report's SRAM clock lead at FF (40.6 ps
-against 35 on the base) and the count of cells that the raise changed (5 of
-48,964, 0.01%, against 5%). Release 1.1 is marked at the commit that carries
-this line (`runs/release_1_1.rst`); release 1.0, marked earlier from the fourth
-route's first base ECO (`runs/release_1_0.rst`), had the 1.0 GHz revision
-signed off and the base not.
+Release 1.1 is signed off, from the build described below: the base revision
+(960 MHz) reads SIGNOFF PASS on `signoff/mgt.toml` (28 checks passed with
+`--record`, and 29 with `--release`, the release bars, which compare the
+figures with the record), and the 1.0 GHz revision SIGNOFF PASS on
+`signoff/mgt_eco.toml` (29 checks passed with `--record`, 30 with
+`--release`). Every own check passes on both databases, among them the clock
+report's SRAM clock lead at FF (40.6 ps against 35 on the base) and the count
+of cells that the raise changed (5 of 48,964, 0.01%, against 5%). Release 1.1
+is marked in `runs/release_1_1.rst`; release 1.0, marked earlier from the
+fourth route's first base ECO (`runs/release_1_0.rst`), had the 1.0 GHz
+revision signed off and the base not.
 
-The figures come from the fourth route with the base ECO's second pass
-(`runs/route_fourth.rst`, `runs/eco_base_second.rst`). `make signoff` was
+Release 1.2 is open. Release 1.1's databases do not rebuild from its own
+checkout: two later clean builds took the clock tree stage's decisions in
+another order and stopped in the base ECO's detailed route (DRT-1231). Since
+then the flow has been changed towards rebuilding the same databases every
+time (`runs/rebuild_order.rst`): every list that a script edits is taken by
+name, the thread count is fixed, the first ECO pass reads its constraints as
+the sign-off does, the global route hook's timing repair runs to its end, every
+ECO route also reroutes the nets beside its changed cells and checks them
+before routing, and `make stage-digests` and `make compare-builds` compare two
+builds stage by stage. The flow at this commit has not been signed off and does
+not yet build the signed-off revisions: two clean builds of it, A and B, run
+side by side, gave the same DEF and netlist at every stage from synthesis to
+the final stage (on the extracted final database, read as the sign-off reads
+it: setup +38.1 ps at SS, hold +5.2, +9.0 and +6.4 ps at SS, TT and FF, before
+any ECO), but the base ECO's
+first pass then stopped in build A with DRT-1231 again, at another flop (Open
+items). Build B was stopped after its final stage.
+
+The figures below are release 1.1's. They come from the fourth route with the
+base ECO's second pass (`runs/route_fourth.rst`, `runs/eco_base_second.rst`).
+`make signoff` was
 started from a clean checkout with an empty `build/` at commit 7a489c7 and
 restarted at three fixes of the global route hook (commits d5ac870, 0e66191
 and 38d524f) and one of the ECO stage's hold margin (commit af79061), each
@@ -51,8 +70,7 @@ frozen exceptions:
 signoff-eco1g` with `--record`, `signoff run signoff/mgt_eco.toml --release`
 and the same own checks on the 1.0 GHz revision. The RTL, synthesis,
 floorplan, grid and placement are those of the clean checkout, unchanged since
-the third route. A second build of the same flow from another clean checkout
-stopped in the ECO stage's detailed route (Open items).
+the third route.
 
 ## Targets and results
 
@@ -87,35 +105,55 @@ depend on them are estimates.
 
 ## Open items
 
-No sign-off check and no own check fails on either revision; `signoff/pending`
-is empty and has been removed.
+- Release 1.2: one uninterrupted `make signoff` from a clean checkout at one
+  commit, with both revisions at SIGNOFF PASS and every own check passing,
+  `--release` on each, a second clean build at that commit compared stage by
+  stage with `make compare-builds`, and the hand-off views of both revisions.
+  Not done yet (Status).
+- No sign-off check and no own check fails on release 1.1's databases;
+  `signoff/pending` is empty and has been removed.
+
+Fixed in the flow since release 1.1, not yet in a signed-off build
+(`runs/rebuild_order.rst`):
+
+- The clock tree stage (`flow/post_cts.tcl`) and the ECO stage's first pass
+  walked the port registers in the order of a sort of the timer's object
+  handles, which follows memory addresses; every list that a script edits is
+  now taken by name.
+- The ECO stage's first pass (`flow/eco.tcl`) read the SDC before the SPEF, so
+  its port budgets counted from a register picked on the unannotated tree; it
+  now reads SPEF, SDC and SPEF, as the rounds and the sign-off do.
+- The global route hook's timing repair stopped with EST-0104 after its clock
+  edits; it now runs to its end.
 
 Weaknesses found and left:
 
-- The ECO stage's first pass (`flow/eco.tcl`) reads the SDC before the SPEF, so
-  its port budgets count from a register picked on the unannotated tree, and
-  its port paths read up to about 40 ps apart from the sign-off. The second
-  pass and the 1.0 GHz rounds (`eco/load.tcl`) read the SPEF before and after
-  the SDC and read the sign-off's figures; the first pass was left, since
-  changing it rebuilds both revisions.
-- A second build from a clean checkout (`runs/eco_base_second.rst`) did not
-  rebuild the same databases. The clock tree stage (`flow/post_cts.tcl`) and
-  the ECO stage's first pass walk the port registers in the order of a sort of
-  the timer's object handles, which follows memory addresses: the second build
-  took the same clock tree decisions in another order, its new buffers got
-  other names, and its layout differs from the clock tree stage on. Sorting by
-  name would fix it and changes the clock tree stage, so it was left.
-- In that second build the ECO stage's first pass stopped in detailed routing
-  with DRT-1231 (a pin with no access point, on a net that it had not
-  changed), so its `make signoff` did not complete and the second build has no
-  sign-off. A retry that destroyed that net's wire and routed again was tried
-  and did not converge (17,046 violations after its first iteration, against
-  1,426), and was taken out; the ECO stages have no remedy for this stop.
-- The global route hook's timing repair stops with EST-0104 after its clock
-  edits and is left to the ECO stage (`runs/route_fourth.rst`).
+- The base ECO's first pass stops in detailed routing with DRT-1231 ("pin ...
+  does not have access point"): in two clean builds of release 1.1's flow and
+  again in the clean build A of this flow (`runs/rebuild_order.rst`), so
+  neither revision has been built by this flow past the base ECO's first
+  pass. The cause: an unchanged net whose old wire reaches a flop's pin
+  planar on the pin's M2 shape, off its access points, is ripped up by the
+  incremental route's search and repair, and the router then finds no access
+  point there. 19,631 of the 23,475 signal pins with an M2 shape are reached
+  that way in build A's routed database, on 11,994 nets. The ECO routes now
+  also reroute the nets beside their changed cells and check them before
+  routing (this let the second clean build's stop route through on its own
+  database), but build A stopped at a flop that was not beside a change.
+  Taking out every net that reaches a pin off its access point, or a full
+  route in the first ECO pass, has not been tried.
+- The clock tree stage estimates every clock wire on M5. The global route gives
+  a few tree nets up to twice the estimate's wire length and routes the leaf
+  nets on M2 and M3 as well, so the global route hook still strengthens or
+  splits about 35 clock drivers; the estimate's layer was not the cause and
+  was left (`runs/rebuild_order.rst`).
+- The global route stage's databases of two builds differ in about 151,000
+  bytes although their DEF, netlist and route guides are the same; what the
+  differing bytes hold was not read.
 - An ECO round's incremental route moves neighbouring wires: hold at FF read
   about 3 ps under what a round had repaired it to, which the rounds' 12 ps
-  margin covers.
+  margin covers. The ECO routes now reroute more nets (5,014 instead of 856 on
+  the second clean build's first pass), which can move more of them.
 - The fakeram views are typical only, so SRAM timing, power and drop figures are
   estimates; the Liberty models of the hand-off leave out the SDC's derates and
   take an ideal input transition; the three SPEF files are one extraction,
@@ -177,6 +215,13 @@ hold at the SRAM inputs and the setup slack spread at SS, TT and FF;
 1.0 GHz revision also the count of changed cells against 5%), and fails where
 any of them fails. `make handoff` builds both revisions and writes their
 hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF and
-SDC) into `build/handoff/`. From a clean checkout `make signoff` takes about
-three hours on 8 threads; detailed routing alone takes about 40 minutes and
-28 GB. The `build/` folder may be a link to a cache folder.
+SDC) into `build/handoff/`. Every stage runs on 8 threads; the count is fixed
+(`FLOW_THREADS`) and is part of every stage's inputs. `make stage-digests`
+writes the digest of the DEF and the netlist of every stage's database into
+`build/flow/stage_digests.tsv`, and `make compare-builds OTHER_DIGESTS=FILE`
+compares it with another build's table and fails where a stage differs or is
+missing. From a clean checkout the base revision takes about four hours to
+its final database on 8 threads (global route about 30 minutes, detailed
+routing about 55 minutes and 30 GB, the base ECO's two passes with their
+routes about an hour and a half); every detailed route waits until 32 GB are
+available. The `build/` folder may be a link to a cache folder.
