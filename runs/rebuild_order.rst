@@ -1,5 +1,5 @@
-Flow changes for a repeatable rebuild, and the build that tried them
-====================================================================
+Flow changes for a repeatable rebuild, and the builds that tried them
+=====================================================================
 
 Release 1.1 was signed off from a build pieced together over restarts at eight
 commits, and two builds from other clean checkouts did not rebuild it: the
@@ -84,7 +84,7 @@ parasitics and then runs the stage's timing repair again. On every build so
 far that repair stopped at once with ``[ERROR EST-0104] inconsistent
 parasitics state`` and was caught. The cause was read from runs of the hook on
 the fourth route's clock tree database (``4_cts.odb`` of the release 1.1
-build), with the global route made in the session and the stage's own
+build), with the global route made in the same OpenROAD process and the stage's own
 repairs left out, at 4 threads:
 
 .. list-table::
@@ -100,7 +100,7 @@ repairs left out, at 4 threads:
        and estimate
      - EST-0104 each time
    * - a
-     - (same session)
+     - (same process)
      - a placement estimate, then a global-route estimate
      - the repair ran (38 buffers inserted, 437 cells resized in its setup
        part)
@@ -116,7 +116,7 @@ repairs left out, at 4 threads:
      - the committed hook
      - placement estimate, then global-route estimate
      - the repair ran through setup and into hold repair; the run was stopped
-       there, as the session had skipped the stage's own repairs and had 529
+       there, as the run had skipped the stage's own repairs and had 529
        failing endpoints to mend
 
 So the resizing of drivers on the database (``swapMaster``, outside the
@@ -130,8 +130,8 @@ Clock wire estimate against the global route
 --------------------------------------------
 
 The clock tree stage estimates every clock wire with M5's resistance and
-capacitance (``set_wire_rc -clock -layer M5``). Read on the same session's
-global route (run e), for the 969 clock nets:
+capacitance (``set_wire_rc -clock -layer M5``). Read on the same kind of
+run's global route (run e), for the 969 clock nets:
 
 - The tree's wires lie on M4 (7,702 um of guides), M5 (4,294 um) and M6
   (1,100 um). M4 has 5% more resistance and 10% more capacitance per um than
@@ -185,7 +185,7 @@ The fix takes out the wires of the changed cells' neighbours' signal nets as
 well, so that every net near a change is routed from its access points. On the
 reproduced database it took out 4,180 more wires (5,014 nets to route in all)
 and the route converged: 6,897, 420, 183, 1 and 0 violations after its
-iterations, 36 min at 8 threads, peak 27.4 GB, against the stop in the second
+iterations, 36 min at 8 threads, peak 27.4 GB, against the stop in the 2nd
 optimization iteration at 157 violations before. A cell placed over the flop's
 D pin (a BUFx2 0.216 um into the cell) did not take its access point away
 (``pin_access`` still found one), so the check does not rest on pin access
@@ -195,8 +195,8 @@ stopped, failed as it should: FLW-0779, 4,180 nets that kept their wires,
 
 This is not enough. In build A (below) the first pass rerouted 1,735 nets,
 1,482 of them beside its 114 changed cells, its check before the route passed,
-and its detailed route still stopped with DRT-1231 in the second optimization
-iteration, at 254 violations: "Pin u_walk.g_entry[1].port[4]$_DFF_P_/D does
+and its detailed route still stopped with DRT-1231 in its 2nd optimization
+iteration (the third pass), at 254 violations: "Pin u_walk.g_entry[1].port[4]$_DFF_P_/D does
 not have access point". That flop (SDFHx1, orientation FS) is reached by its
 unchanged net ``u_walk.write_port[4]`` in the same way, planar on the D pin's
 M2 shape 0.315 um into the cell, while its preferred access point lies
@@ -211,8 +211,8 @@ a change: a worker of the search and repair rips up the nets of its whole
 region, and the rerouted nets reach well beyond their cells. Read on build A's
 routed database, 19,631 of the 23,475 signal pins that have a shape on M2
 (SDFHx1's SE, SI and D) are reached off their preferred access point, on 11,994
-nets, a quarter of the block's nets; any of them ripped up in an incremental
-route can stop the router. So the base ECO stage still has no remedy for this
+nets, a quarter of the block's nets; each of them, ripped up in an
+incremental route, can meet the same stop. So the base ECO stage still has no remedy for this
 stop. What is left to try, in the order of its cost: take out, before every
 ECO route, the wires of every net that reaches a pin off its access point (a
 route of about 12,000 nets); route the block again in full in the first ECO
@@ -267,8 +267,8 @@ What the new flow did in build A, against release 1.1's build:
    * - ECO first pass: detailed route
      - 0 violations (in this build; two other clean builds stopped with
        DRT-1231)
-     - 4,705, then 294 violations after the first two iterations; stopped
-       with DRT-1231 in the third at 254 (above)
+     - 4,705, then 294 violations after the 0th and 1st optimization
+       iterations; stopped with DRT-1231 in the 2nd at 254 (above)
 
 Stage by stage, A against B (``scripts/stage_digests.py``):
 
@@ -291,5 +291,7 @@ against A's 230 and 1,881 s.
 The global route stage's databases differ in 151,426 bytes although their
 DEF, netlist and route guides (``route.guide``, written by the hook) are the
 same, and so is the preferred access point of every one of the 161,286 pins
-that have one. What the differing bytes hold was not read. Up to the clock tree
-stage the databases are the same byte for byte.
+that have one. What the differing bytes hold was not read; the detailed route
+stage's databases differ in the same way. Up to the clock tree stage the
+databases are the same byte for byte (the flow's log gives the SHA-1 of each
+stage's database).

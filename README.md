@@ -147,6 +147,10 @@ Weaknesses found and left:
   nets on M2 and M3 as well, so the global route hook still strengthens or
   splits about 35 clock drivers; the estimate's layer was not the cause and
   was left (`runs/rebuild_order.rst`).
+- `make signoff` now runs the base revision's sign-off beside the 1.0 GHz
+  rounds. That recipe has not yet run through in a build, and how much memory
+  the sign-off takes beside a detailed route (about 30 GB) has not been
+  measured; the routes wait for 32 GB, the sign-off does not.
 - The global route stage's databases of two builds differ in about 151,000
   bytes although their DEF, netlist and route guides are the same; what the
   differing bytes hold was not read.
@@ -213,15 +217,15 @@ every chain, the four-state reset check on RTL and gates, the SLVT share;
 hold at the SRAM inputs and the setup slack spread at SS, TT and FF;
 `make macro-power`: each macro's power against its planned figure; for the
 1.0 GHz revision also the count of changed cells against 5%), and fails where
-any of them fails. `make handoff` builds both revisions and writes their
+any of them fails; the base revision's checks run while the 1.0 GHz rounds are
+built, and their output goes to `build/signoff_base.log`. `make handoff` builds both revisions and writes their
 hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF and
 SDC) into `build/handoff/`. Every stage runs on 8 threads; the count is fixed
 (`FLOW_THREADS`) and is part of every stage's inputs. `make stage-digests`
 writes the digest of the DEF and the netlist of every stage's database into
 `build/flow/stage_digests.tsv`, and `make compare-builds OTHER_DIGESTS=FILE`
 compares it with another build's table and fails where a stage differs or is
-missing. From a clean checkout the base revision takes about four hours to
-its final database on 8 threads (global route about 30 minutes, detailed
-routing about 55 minutes and 30 GB, the base ECO's two passes with their
-routes about an hour and a half); every detailed route waits until 32 GB are
-available. The `build/` folder may be a link to a cache folder.
+missing. From a clean checkout the flow reaches the base revision's final
+stage in about two hours on 8 threads (build A of `runs/rebuild_order.rst`:
+global route 31 minutes, detailed routing 56 minutes at a peak of 30 GB); every
+detailed route waits until 32 GB are available. The `build/` folder may be a link to a cache folder.
