@@ -44,6 +44,7 @@ ECO1G_ROUND$(1)_INPUTS = $(FLOW_STAMPS)/eco1g_$(2) \
   $(FLOW_PROJECT)/eco/load.tcl \
   $(FLOW_PROJECT)/eco/finish.tcl \
   $(FLOW_PROJECT)/eco/reroute.tcl \
+  $(FLOW_PROJECT)/scripts/off_access_nets.py \
   $(FLOW_PROJECT)/flow/route_memory.tcl \
   $(FLOW_PROJECT)/eco/extract.tcl \
   $(FLOW_PROJECT)/eco/sram_lead.tcl \

@@ -169,7 +169,10 @@ check_placement
 
 # ROUTING
 global_route -end_incremental
-eco_check_pins $block $moved [dict keys $rerouted]
+foreach name [eco_off_access_nets $block $eco_stem] {
+  dict set rerouted $name 1
+}
+eco_check_pins $block $moved [dict keys $rerouted] 0
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow route_memory.tcl]
 set drc_report $::env(REPORTS_DIR)/[file tail $eco_stem]_drc.rpt

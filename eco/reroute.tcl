@@ -75,6 +75,40 @@ proc eco_destroy_wires {block names} {
   return $count
 }
 
+# NETS REACHED OFF THEIR ACCESS POINTS
+# Taking out the neighbours' nets was not enough: in a later clean build the
+# route stopped the same way at u_walk.g_entry[1].port[4]$_DFF_P_/D, 2.7 um from
+# the nearest changed cell, since a worker of the search and repair rips up the
+# nets of its whole region. In that build's routed database 19,631 of the 23,475
+# signal pins with an M2 shape were reached off their access points, on 11,994
+# nets. So, once pin access has been run on the final placement, every net whose
+# wire reaches a pin off its preferred access points loses its wire as well
+# (scripts/off_access_nets.py reads them from a copy of the database). On that
+# build's first pass this took out 11,455 more wires and the route converged to 0
+# violations in 42 min at 8 threads, through the iteration where it had stopped.
+# Returns the names of those nets.
+set ::eco_project [file dirname [file dirname [file normalize [info script]]]]
+proc eco_off_access_nets {block stem} {
+  pin_access
+  set copy ${stem}_access.odb
+  set list ${stem}_off_access.txt
+  file delete $list
+  write_db $copy
+  exec $::env(OPENROAD_EXE) -python -no_init -no_splash -exit $::eco_project/scripts/off_access_nets.py \
+    $copy $list > ${stem}_off_access.log 2>@1
+  file delete $copy
+  if {![file exists $list]} {
+    utl::error FLW 781 "The search for nets reached off their access points wrote no list; see ${stem}_off_access.log."
+  }
+  set channel [open $list]
+  set names [split [string trim [read $channel]] "\n"]
+  close $channel
+  set names [lsearch -all -inline -not -exact $names ""]
+  eco_destroy_wires $block $names
+  utl::info FLW 782 "[llength $names] nets reach a pin off its access points; their wires are taken out too."
+  return $names
+}
+
 # PIN ACCESS
 # Before the route, the stage checks on its own what the steps above should have
 # made: no signal net of a changed cell, or of a cell beside one, keeps a wire, and
@@ -82,7 +116,7 @@ proc eco_destroy_wires {block names} {
 # with the nets and pins named, rather than in the router. Run on the database on
 # which the second clean build's router stopped, it named u_walk.write_source[71]
 # among the neighbours' nets that kept their wires.
-proc eco_check_pins {block changed names} {
+proc eco_check_pins {block changed names {run_pin_access 1}} {
   set failures {}
   set required [eco_neighbour_nets $block $changed]
   foreach inst $changed {
@@ -98,12 +132,17 @@ proc eco_check_pins {block changed names} {
       lappend failures "net $name still has its wire"
     }
   }
-  pin_access
+  if {$run_pin_access} {
+    pin_access
+  }
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       lappend failures "net $name is not in the database"
       continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      lappend failures "net $name still has its wire"
     }
     foreach iterm [$net getITerms] {
       # A macro's pins are reached on their own layer and are not checked here.

@@ -448,7 +448,12 @@ global_connect
 check_placement
 
 global_route -end_incremental
-eco_check_pins $block $changed $rerouted
+foreach name [eco_off_access_nets $block $::env(ECO_RESULTS)/6_eco] {
+  if {$name ni $rerouted} {
+    lappend rerouted $name
+  }
+}
+eco_check_pins $block $changed $rerouted 0
 source $::env(PROJECT_DIR)/flow/route_memory.tcl
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 

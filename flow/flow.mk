@@ -164,6 +164,7 @@ ECO_REPAIR_INPUTS = $(FLOW_STAMPS)/final \
   $(FLOW_PROJECT)/flow/eco.tcl \
   $(FLOW_PROJECT)/eco/extract.tcl \
   $(FLOW_PROJECT)/eco/reroute.tcl \
+  $(FLOW_PROJECT)/scripts/off_access_nets.py \
   $(FLOW_PROJECT)/flow/route_memory.tcl \
   $(FLOW_PROJECT)/constraints/func.sdc \
   "dont_use=$(FLOW_DONT_USE)" "threads=$(FLOW_THREADS)"
@@ -174,6 +175,7 @@ ECO_ROUND_INPUTS = $(FLOW_STAMPS)/eco_repair \
   $(FLOW_PROJECT)/eco/load.tcl \
   $(FLOW_PROJECT)/eco/finish.tcl \
   $(FLOW_PROJECT)/eco/reroute.tcl \
+  $(FLOW_PROJECT)/scripts/off_access_nets.py \
   $(FLOW_PROJECT)/flow/route_memory.tcl \
   $(FLOW_PROJECT)/eco/extract.tcl \
   $(FLOW_PROJECT)/scripts/clock_report.tcl \
