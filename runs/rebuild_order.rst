@@ -53,14 +53,16 @@ Global route hook (commit 4a721ce)
   clock edits and before the stage's timing repair, and that repair is no
   longer caught: a stop of it stops the stage.
 
-ECO routes (commits adf9059, 7c03937; not enough, see DRT-1231 below)
+ECO routes (commits adf9059, 7c03937, 8e784b0; see DRT-1231 below)
   Every ECO route (``flow/eco.tcl`` and ``eco/finish.tcl``, through
   ``eco/reroute.tcl``) also takes out the wires of the signal nets that reach
   a cell beside a changed cell (within 1 um along the row, in its row or the
   rows above and below), and a check before the route recomputes those nets
   and the changed cells' own, requires every one of them without a wire, runs
   pin access and requires an access point on every pin of every net to be
-  routed; it stops with FLW-0779 and the nets or pins named.
+  routed; it stops with FLW-0779 and the nets or pins named. Since commit
+  8e784b0 every net whose wire reaches a pin off its preferred access points
+  also loses its wire before the route.
 
 Memory (commit 7e7015a)
   Every detailed route, the flow's and the ECO stages', starts only once 32 GB
@@ -213,11 +215,22 @@ routed database, 19,631 of the 23,475 signal pins that have a shape on M2
 (SDFHx1's SE, SI and D) are reached off their preferred access point, on 11,994
 nets, a quarter of the block's nets; each of them, ripped up in an
 incremental route, can meet the same stop. So the base ECO stage still has no remedy for this
-stop. What is left to try, in the order of its cost: take out, before every
-ECO route, the wires of every net that reaches a pin off its access point (a
-route of about 12,000 nets); route the block again in full in the first ECO
-pass, which has most of the changes; or keep the flow's own route from reaching
-pins planar on M2. None has been tried.
+stop with the neighbours' nets alone.
+
+The first of the remedies left, in the order of their cost, was then tried: take
+out, before the route, the wires of every net that reaches a pin off its
+preferred access points. On build A's first-pass database, rerun up to the
+route, ``scripts/off_access_nets.py`` found 17,885 of 21,457 routed pins with
+an M2 shape reached that way, on 11,455 nets, none without a preferred access
+point. With their wires taken out as well (13,190 nets to route), the route ran
+through the iteration where it had stopped and converged: 12,484, 586, 357, 2
+and 0 violations, 41 min 53 s at 8 threads, peak 24.8 GB. This is now part of
+every ECO route (commit 8e784b0, ``eco_off_access_nets`` in
+``eco/reroute.tcl``), and the pre-route check requires every net to be routed
+without a wire. The Tcl part was run once on that database outside the flow
+(11,455 nets, check passed); no build has yet run an ECO stage with it. The
+remedies not tried are a full route in the first ECO pass and keeping the
+flow's own route from reaching pins planar on M2.
 
 Builds
 ------

@@ -38,16 +38,18 @@ then the flow has been changed towards rebuilding the same databases every
 time (`runs/rebuild_order.rst`): every list that a script edits is taken by
 name, the thread count is fixed, the first ECO pass reads its constraints as
 the sign-off does, the global route hook's timing repair runs to its end, every
-ECO route also reroutes the nets beside its changed cells and checks them
-before routing, and `make stage-digests` and `make compare-builds` compare two
+ECO route also reroutes the nets beside its changed cells and every net that
+reaches a pin off its access points, and checks them before routing, and `make stage-digests` and `make compare-builds` compare two
 builds stage by stage. The flow at this commit has not been signed off and does
-not yet build the signed-off revisions: two clean builds of it, A and B, run
-side by side, gave the same DEF and netlist at every stage from synthesis to
+not yet build the signed-off revisions: two clean builds, A and B, of its
+stages up to the final stage, run side by side, gave the same DEF and netlist at every stage from synthesis to
 the final stage (on the extracted final database, read as the sign-off reads
 it: setup +38.1 ps at SS, hold +5.2, +9.0 and +6.4 ps at SS, TT and FF, before
 any ECO), but the base ECO's
-first pass then stopped in build A with DRT-1231 again, at another flop (Open
-items). Build B was stopped after its final stage.
+first pass then stopped in build A with DRT-1231 again, at another flop. The
+remedy now in the ECO routes let that route converge on build A's database,
+but has not yet run in a build (Open items). Build B was stopped after its
+final stage.
 
 The figures below are release 1.1's. They come from the fourth route with the
 base ECO's second pass (`runs/route_fourth.rst`, `runs/eco_base_second.rst`).
@@ -128,20 +130,19 @@ Fixed in the flow since release 1.1, not yet in a signed-off build
 
 Weaknesses found and left:
 
-- The base ECO's first pass stops in detailed routing with DRT-1231 ("pin ...
-  does not have access point"): in two clean builds of release 1.1's flow and
-  again in the clean build A of this flow (`runs/rebuild_order.rst`), so
-  neither revision has been built by this flow past the base ECO's first
-  pass. The cause: an unchanged net whose old wire reaches a flop's pin
-  planar on the pin's M2 shape, off its access points, is ripped up by the
-  incremental route's search and repair, and the router then finds no access
-  point there. 19,631 of the 23,475 signal pins with an M2 shape are reached
-  that way in build A's routed database, on 11,994 nets. The ECO routes now
-  also reroute the nets beside their changed cells and check them before
-  routing (this let the second clean build's stop route through on its own
-  database), but build A stopped at a flop that was not beside a change.
-  Taking out every net that reaches a pin off its access point, or a full
-  route in the first ECO pass, has not been tried.
+- The base ECO's first pass stopped in detailed routing with DRT-1231 ("pin
+  ... does not have access point") in two clean builds of release 1.1's flow
+  and again in the clean build A of this flow (`runs/rebuild_order.rst`), so
+  no build of this flow has yet gone past the base ECO's first pass. The cause:
+  an unchanged net whose old wire reaches a flop's pin planar on the pin's M2
+  shape, off its access points, is ripped up by the incremental route's search
+  and repair, and the router then finds no access point there; in build A's
+  routed database 19,631 of the 23,475 signal pins with an M2 shape are reached
+  that way, on 11,994 nets. Rerouting only the nets beside the changed cells
+  was not enough. Every ECO route now also takes out the wires of every net
+  that reaches a pin off its access points (`scripts/off_access_nets.py`); on
+  build A's first-pass database that route converged to 0 violations in
+  42 minutes, but no build has yet run an ECO stage with it.
 - The clock tree stage estimates every clock wire on M5. The global route gives
   a few tree nets up to twice the estimate's wire length and routes the leaf
   nets on M2 and M3 as well, so the global route hook still strengthens or
@@ -156,8 +157,11 @@ Weaknesses found and left:
   differing bytes hold was not read.
 - An ECO round's incremental route moves neighbouring wires: hold at FF read
   about 3 ps under what a round had repaired it to, which the rounds' 12 ps
-  margin covers. The ECO routes now reroute more nets (5,014 instead of 856 on
-  the second clean build's first pass), which can move more of them.
+  margin covers. The ECO routes now reroute far more nets (13,190 on build A's
+  first pass, about a quarter of the block's nets, against 489 changed cells'
+  932 nets in release 1.1's first pass), which moves more wires after hold has
+  been repaired and takes about 10 minutes more a route; after the last pass
+  of each revision only the 12 ps hold margin covers that.
 - The fakeram views are typical only, so SRAM timing, power and drop figures are
   estimates; the Liberty models of the hand-off leave out the SDC's derates and
   take an ideal input transition; the three SPEF files are one extraction,
