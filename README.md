@@ -158,10 +158,15 @@ Weaknesses found and left:
 - An ECO round's incremental route moves neighbouring wires: hold at FF read
   about 3 ps under what a round had repaired it to, which the rounds' 12 ps
   margin covers. The ECO routes now reroute far more nets (13,190 on build A's
-  first pass, about a quarter of the block's nets, against 489 changed cells'
-  932 nets in release 1.1's first pass), which moves more wires after hold has
-  been repaired and takes about 10 minutes more a route; after the last pass
-  of each revision only the 12 ps hold margin covers that.
+  first pass, about a quarter of the block's nets, against 932 in release
+  1.1's first pass), which moves more wires after hold has been repaired;
+  after the last pass of each revision only the 12 ps margin covers that.
+- Cost: that route took 42 minutes on 8 threads. A fresh route reaches those
+  pins off their access points again, so the base revision's second pass and
+  each of the three 1.0 GHz rounds will reroute about as many nets; five such
+  routes put a clean `make signoff` at an estimated seven hours or more (not
+  measured). Limiting the rerouted off-access nets to those near the changed
+  cells is the next thing to try.
 - The fakeram views are typical only, so SRAM timing, power and drop figures are
   estimates; the Liberty models of the hand-off leave out the SDC's derates and
   take an ideal input transition; the three SPEF files are one extraction,
