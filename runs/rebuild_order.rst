@@ -232,6 +232,15 @@ without a wire. The Tcl part was run once on that database outside the flow
 remedies not tried are a full route in the first ECO pass and keeping the
 flow's own route from reaching pins planar on M2.
 
+Its cost: a fresh route reaches these pins off their access points again (the
+flow's own route made all of the 11,994 such nets), so every later ECO route,
+the base revision's second pass and each 1.0 GHz round, will reroute about as
+many nets, at about 40 minutes a route; five of them put a clean
+``make signoff`` at an estimated seven hours or more (not measured). Taking out
+only the off-access nets near the changed cells would cost less; build A's stop
+lay 2.7 um from the nearest one, so the distance would have to be chosen from
+the size of the router's search-and-repair regions, which was not read.
+
 Builds
 ------
 
