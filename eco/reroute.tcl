@@ -86,7 +86,15 @@ proc eco_destroy_wires {block names} {
 # (scripts/off_access_nets.py reads them from a copy of the database). On that
 # build's first pass this took out 11,455 more wires and the route converged to 0
 # violations in 42 min at 8 threads, through the iteration where it had stopped.
+#
+# Only such pins within 8 um of a global-route guide of a net to be routed count.
+# The search and repair rips up nets in the workers around its violations, which
+# lie along the new wires; a worker is 7 global-route cells (4 um) square, so 8 um
+# is two workers. In build A's first pass the failing pin lay inside a new net's
+# guide, and the reach took 11,439 of the 11,455 nets; in a pass that changes a few
+# cells it takes only the nets around them.
 # Returns the names of those nets.
+set ::eco_access_reach 8.0
 set ::eco_project [file dirname [file dirname [file normalize [info script]]]]
 proc eco_off_access_nets {block stem} {
   pin_access
@@ -95,7 +103,7 @@ proc eco_off_access_nets {block stem} {
   file delete $list
   write_db $copy
   exec $::env(OPENROAD_EXE) -python -no_init -no_splash -exit $::eco_project/scripts/off_access_nets.py \
-    $copy $list > ${stem}_off_access.log 2>@1
+    $copy $list $::eco_access_reach > ${stem}_off_access.log 2>@1
   file delete $copy
   if {![file exists $list]} {
     utl::error FLW 781 "The search for nets reached off their access points wrote no list; see ${stem}_off_access.log."
