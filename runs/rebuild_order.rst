@@ -232,14 +232,28 @@ without a wire. The Tcl part was run once on that database outside the flow
 remedies not tried are a full route in the first ECO pass and keeping the
 flow's own route from reaching pins planar on M2.
 
-Its cost: a fresh route reaches these pins off their access points again (the
-flow's own route made all of the 11,994 such nets), so every later ECO route,
-the base revision's second pass and each 1.0 GHz round, will reroute about as
-many nets, at about 40 minutes a route; five of them put a clean
-``make signoff`` at an estimated seven hours or more (not measured). Taking out
-only the off-access nets near the changed cells would cost less; build A's stop
-lay 2.7 um from the nearest one, so the distance would have to be chosen from
-the size of the router's search-and-repair regions, which was not read.
+Its cost: a fresh route reaches these pins off their access points again. Read
+on the result of that trial route (pin access run again on it), 11,786 nets
+still reach a pin with an M2 shape off its preferred access points, and 17,247
+pins have no wire shape over any of their preferred access points (segments
+counted, not only the wire's end points). So the incremental route itself
+leaves the pins the way the flow's route does, and the count is a coarse
+marker: it names a quarter of the block's nets, of which only the ones that a
+worker of the search and repair rips up can stop the router. Every later ECO
+route, the base revision's second pass and each 1.0 GHz round, would reroute
+about as many nets, at about 40 minutes a route, and five of them would put a
+clean ``make signoff`` at an estimated seven hours or more (not measured).
+
+So only such pins near a new wire now count (commit 9f92a9e): a pin within
+8 um of a global-route guide of a net that the route lays again. The search and
+repair rips up nets in the workers around its violations, and a worker is 7
+global-route cells (0.57 um each, so 4 um) square; 8 um is two workers. In
+build A's first pass the pin at which the router had stopped lay inside a guide
+of a net to be routed (``_12925_`` on M3). On that pass's database the 1,925
+nets to be routed had 38,626 guides, and the reach took 11,221 of the 11,455
+nets at 4 um, 11,439 at 8 um and all at 12 um: in the first pass nearly every
+net is near a new wire, and the saving is in the passes that change few
+cells.
 
 Builds
 ------
@@ -313,7 +327,13 @@ against A's 230 and 1,881 s.
 The global route stage's databases differ in 151,426 bytes although their
 DEF, netlist and route guides (``route.guide``, written by the hook) are the
 same, and so is the preferred access point of every one of the 161,286 pins
-that have one. What the differing bytes hold was not read; the detailed route
-stage's databases differ in the same way. Up to the clock tree stage the
+that have one. Read object by object in OpenROAD's Python, the two global route
+databases also have the same nets and instances in the same order with the
+same ids, attributes and locations, the same guides per net in the same order
+with the same ids, the same wires, the same block properties and the same
+capacity and usage in each of the 1,476,300 global-route cells of every
+routing layer. What the differing bytes hold is thus still not found; the
+detailed route stage's databases differ in the same way, and their DEF and
+netlist are again the same. Up to the clock tree stage the
 databases are the same byte for byte (the flow's log gives the SHA-1 of each
 stage's database).
