@@ -154,6 +154,17 @@ clock tree is with ideal clocks. Area counts cells, taps and macros.
      - 0
      - 0
      -
+   * - :doc:`rebuild_order`
+     - Build A from the base ECO on at 9f92a9e (off-access reroute within
+       8 um); build B's base ECO beside it
+     - Both revisions signed off in build A (base SIGNOFF PASS,
+       1.0 GHz SIGNOFF PASS); B the same as A through the base ECO
+     - +45.6 (base), +21.3 (1.0 GHz)
+     - 0
+     - +11.9 (base), +12.0 (1.0 GHz)
+     - 0
+     - 0
+     -
 
 Function checks:
 

@@ -316,9 +316,12 @@ Stage by stage, A against B (``scripts/stage_digests.py``):
    * - 1_synth, 2_floorplan, 3_3_place_gp, 3_place, 4_cts, 5_1_grt, 5_route,
        6_final
      - same DEF and netlist
-   * - eco/6_eco_repair and later
-     - not compared: B was stopped after its final stage, so that its routes
-       would not hold back A's ECO stages and sign-off
+   * - eco/6_eco_repair, eco/6_eco_round, eco/6_final (base ECO, both
+       passes, at 9f92a9e and b39a7a7, below)
+     - same DEF and netlist
+   * - eco1g/6_eco_round1 to eco1g/6_final
+     - not compared: B's 1.0 GHz rounds were not run, so that its routes
+       would not hold A's sign-off past the end of the run window
 
 B's detailed route waited for A's to end, and A's ECO first pass then waited
 for B's route. B's clock tree and global route stages took 227 and 1,867 s
@@ -337,3 +340,208 @@ detailed route stage's databases differ in the same way, and their DEF and
 netlist are again the same. Up to the clock tree stage the
 databases are the same byte for byte (the flow's log gives the SHA-1 of each
 stage's database).
+
+The ECO stages with the reach (builds A and B)
+----------------------------------------------
+
+Build A's checkout was moved to commit 9f92a9e, whose only change to a stage
+input is the 8 um reach, and ``make signoff SIGNOFF_ARGS=--record
+ECO1G_SIGNOFF_ARGS=--record`` was run in it (8 threads). Every stage up to the
+final stage was up to date (made as above), so the run rebuilt from the base
+ECO's first pass on: both base passes, the base sign-off and own checks beside
+the three 1.0 GHz rounds, and the 1.0 GHz sign-off and own checks. Build B's
+checkout was moved to b39a7a7 (which changed only this record) and ran ``make
+eco-repair`` and then ``make eco``, staggered behind A: its routes waited for
+A's, and A's waited for B's.
+
+Each ECO route of build A:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Cells changed
+     - Nets routed again: changed or beside, off access within reach, total
+     - Violations after each iteration
+     - Detailed route
+   * - Base, first pass
+     - 114: 10 buffers (slew), 23 resized (setup), 83 hold buffers; 44
+       clock pins moved to other leaves
+     - 1,735 (1,482 only beside), 11,439, 13,174
+     - 15,130, 977, 511, 5, 0
+     - 37 min 39 s, peak 28.3 GB
+   * - Base, second pass
+     - 5 hold buffers; no SRAM clock tap under 40 ps of lead at FF
+     - 78 (68), 3,403, 3,481
+     - 3,244, 253, 154, 0
+     - 30 min 9 s, peak 28.3 GB
+   * - 1.0 GHz, round 1
+     - setup with 20 ps of margin: 1 cell sized up, 7 Vt swaps in place; no
+       hold buffer
+     - 31 (29), 2,685, 2,716
+     - 4,004, 197, 102, 0
+     - 28 min 30 s, peak 28.1 GB
+   * - 1.0 GHz, round 2
+     - no leaf driver resized (the 14 SRAM clock taps read 63.5 to 64.4 ps at
+       SS, over the round's 62 ps, and have no stronger twin); 1 hold buffer
+     - 12 (10), 927, 939
+     - 647, 97, 60, 8, 8, 0
+     - 32 min 5 s, peak 28.4 GB
+   * - 1.0 GHz, round 3
+     - no SRAM clock tap under 40 ps of lead at FF; 8 hold buffers
+     - 143 (127), 4,996, 5,139
+     - 4,552, 325, 134, 0
+     - 29 min 39 s, peak 28.0 GB
+
+No route stopped; the first pass ran through the 2nd optimization iteration,
+where it had stopped with DRT-1231 before, at 511 violations. Build B's first
+pass took the same 114 cells and 13,174 nets and its route the same violation
+counts after every iteration, and both of B's base stages gave the same DEF and
+netlist as A's (``eco/6_eco_repair``, ``eco/6_eco_round`` and ``eco/6_final``,
+hashed with ``scripts/stage_digest.tcl``; the database files differ in bytes,
+as at the global route).
+
+Timing at each step, as the pass or round reads it on its extracted input
+(setup and hold in ps at SS, TT and FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup
+     - Hold
+   * - Base final stage (first pass's input)
+     - +38.1, +181.3, +241.1
+     - +5.2, +9.0, +6.4
+   * - Base first pass's result (second pass's input)
+     - +45.2, +183.6, +242.5
+     - +11.7, +16.0, +11.0
+   * - Base signed off
+     - +45.6, +183.5, +242.4
+     - +12.5, +15.9, +11.9
+   * - Round 1's input at 1.000 ns
+     - +3.9, +158.2, +217.6
+     - +12.5, +15.9, +11.8
+   * - Round 2's input (round 1's routed result)
+     - +21.2, +158.6, +217.5
+     - +12.7, +15.9, +11.9
+   * - Round 3's input (round 2's routed result)
+     - +21.1, +159.1, +217.9
+     - +12.6, +15.9, +10.2
+
+Sign-off of build A (``--record`` runs of ``make signoff``, which ended with
+rc 0; the ``--release`` runs were not made, since the release is to come from
+one uninterrupted run, and the figures that ``--record`` wrote into build A's
+checkout are not committed: ``runs/signoff.csv`` stays release 1.1's record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Base, 960 MHz
+     - 1.0 GHz revision
+   * - Verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+   * - Setup at SS, TT, FF (ps)
+     - +45.6, +183.5, +242.4
+     - +21.3, +158.7, +217.6 (at 1.000 ns)
+   * - Hold at SS, TT, FF (ps)
+     - +12.5, +15.9, +11.9
+     - +12.7, +15.9, +12.0
+   * - Port register skew at SS (limit)
+     - 41.8 ps (52.1)
+     - 41.8 ps (50.0)
+   * - Clock pin slew at TT
+     - 49.9 ps
+     - 49.9 ps
+   * - Static drop VDD, VSS; power at TT
+     - 2.17%, 2.08%; 89.0 mW
+     - 2.26%, 2.12%; 91.6 mW
+   * - SRAM clock lead at FF; worst SRAM input hold at FF
+     - 46.0 to 88.6 ps; +44.1 ps
+     - 46.1 to 88.2 ps; +44.1 ps
+   * - DRC, LVS, routing
+     - 0, 0, 0
+     - 0, 0, 0; frozen: 0 changes
+   * - Own checks
+     - scan shift (32 chains, longest 250), four-state RTL and gates, SLVT
+       3.2% of 48,107 cells, every macro's power within 10% (66.8 mW), clock
+       report at SS, TT and FF: all pass
+     - cells changed by the raise 17 of 48,107 (0.04%), scan shift, four-state
+       RTL and gates, SLVT 3.3% of 48,116 cells, every macro's power within
+       10% (68.3 mW), clock report at 1.0 ns: all pass
+
+Against release 1.1 the base reads 15.3 ps less setup at SS (+45.6 against
++60.9), still well inside its target; why was not read. The build differs from
+release 1.1's from the global route hook on, whose timing repair now runs to
+its end (495 hold buffers before the route), and the first ECO pass starts
+from +5.2 ps of hold at SS where release 1.1's read -10.9. Hold at the end is
+about the same (+11.9 ps at FF against +8.9).
+
+Time and memory. From build A's logs at 8 threads: synthesis to the final
+stage about 2 h (global route stage 31 min, detailed route 56 min); the base
+ECO's first pass 49 min and its second pass 37 min without the wait for B's
+route; the base sign-off 26 min and its own checks 4 min, beside the rounds;
+the rounds about 35 min each. A clean ``make signoff`` thus takes about six
+hours on this machine. Each detailed route holds about 28 GB of the 47 GB, so
+two builds' routes run one after the other; two full builds staggered would
+take most of twelve hours, and the second build of a release is a run of its
+own. The lowest free memory in the run, 4 GB at 08:22, came with the base
+sign-off's two largest processes (5.3 and 4.1 GB) beside build B's route
+(27.5 GB) and A's first round waiting for memory (4.2 GB).
+
+Build A's stage digests (``make stage-digests``, the first 16 hex digits of each
+SHA-256), against which a later build at the same stage inputs can be held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - DEF
+     - Netlist
+   * - 1_synth
+     - 4888016424eae063
+     - 7f63ba2a3743373a
+   * - 2_floorplan
+     - 875f6447dcd04eff
+     - 30c43baf1c760ff1
+   * - 3_3_place_gp
+     - 7ccbc691abca6376
+     - 09cb29b7ef7adef8
+   * - 3_place
+     - 08e976cda4b4ce9c
+     - 1ccbcff5782bbbcc
+   * - 4_cts
+     - c8e1b5e09aacdc1d
+     - cfcce9e30682ff76
+   * - 5_1_grt
+     - fe2a209c5e21c4cd
+     - 033934f1e70d4362
+   * - 5_route
+     - 6fc6a44dae908cdf
+     - 00b9ff9dd6081f5d
+   * - 6_final
+     - 6fc6a44dae908cdf
+     - 00b9ff9dd6081f5d
+   * - eco/6_eco_repair
+     - e1b6658f5980372d
+     - 965b7ba7d719601e
+   * - eco/6_eco_round
+     - 6125aba65d19b110
+     - aeffcc18a7941566
+   * - eco/6_final
+     - 6125aba65d19b110
+     - aeffcc18a7941566
+   * - eco1g/6_eco_round1
+     - 30c1c9aa32115beb
+     - c85ac5b17b5e9de5
+   * - eco1g/6_eco_round2
+     - e76a195f48284837
+     - 8bcd7331982c0835
+   * - eco1g/6_eco_round3
+     - 15f25d082dba4f01
+     - c431235ea22f6e1b
+   * - eco1g/6_final
+     - 15f25d082dba4f01
+     - c431235ea22f6e1b

@@ -37,19 +37,30 @@ another order and stopped in the base ECO's detailed route (DRT-1231). Since
 then the flow has been changed towards rebuilding the same databases every
 time (`runs/rebuild_order.rst`): every list that a script edits is taken by
 name, the thread count is fixed, the first ECO pass reads its constraints as
-the sign-off does, the global route hook's timing repair runs to its end, every
-ECO route also reroutes the nets beside its changed cells and every net that
-reaches a pin off its access points, and checks them before routing, and `make stage-digests` and `make compare-builds` compare two
-builds stage by stage. The flow at this commit has not been signed off and does
-not yet build the signed-off revisions: two clean builds, A and B, of its
-stages up to the final stage, run side by side, gave the same DEF and netlist at every stage from synthesis to
-the final stage (on the extracted final database, read as the sign-off reads
-it: setup +38.1 ps at SS, hold +5.2, +9.0 and +6.4 ps at SS, TT and FF, before
-any ECO), but the base ECO's
-first pass then stopped in build A with DRT-1231 again, at another flop. The
-remedy now in the ECO routes let that route converge on build A's database,
-but has not yet run in a build (Open items). Build B was stopped after its
-final stage.
+the sign-off does, the global route hook's timing repair runs to its end, and
+every ECO route also reroutes the nets beside its changed cells and every net
+that reaches a pin off its access points within 8 um of a new wire, and checks
+them before routing; `make stage-digests` and `make compare-builds` compare two
+builds stage by stage.
+
+That flow has built both revisions once, in build A, and both sign off there,
+but not yet from one uninterrupted run at one commit. Build A is a clean
+checkout with an empty `build/`: its stages up to the final stage were made at
+commits 50d92e4, adf9059 and 7c03937, whose later changes did not touch those stages' inputs,
+and `make signoff SIGNOFF_ARGS=--record ECO1G_SIGNOFF_ARGS=--record` at commit
+9f92a9e rebuilt everything from the base ECO on. In that run the base revision
+reads SIGNOFF PASS on `signoff/mgt.toml` (28 checks; setup +45.6 ps at SS,
+hold +12.5, +15.9 and +11.9 ps at SS, TT and FF, drop 2.17% and 2.08% at
+89.0 mW) with every own check passing, and the 1.0 GHz revision
+SIGNOFF PASS on `signoff/mgt_eco.toml` (29 checks; setup +21.3 ps at SS at
+1.000 ns, hold +12.7, +15.9 and +12.0 ps, drop 2.26% and 2.12% at 91.6 mW, 17
+of 48,107 cells changed by the raise), again with every own check passing;
+the `make signoff` run ended with rc 0. A second clean
+build, B, gave the same DEF and netlist as A at every stage from synthesis to
+the base revision's final ECO stage; its 1.0 GHz rounds were not run. None of
+the five ECO routes stopped. Release 1.2 still needs the one uninterrupted run
+at one commit and a second build at that commit (Open items); build A's
+figures are in the record, not in the table below.
 
 The figures below are release 1.1's. They come from the fourth route with the
 base ECO's second pass (`runs/route_fourth.rst`, `runs/eco_base_second.rst`).
@@ -111,11 +122,16 @@ depend on them are estimates.
   commit, with both revisions at SIGNOFF PASS and every own check passing,
   `--release` on each, a second clean build at that commit compared stage by
   stage with `make compare-builds`, and the hand-off views of both revisions.
-  Not done yet (Status).
+  Not done yet (Status). From build A's stage times, one clean `make signoff`
+  takes about six hours at 8 threads: about 2 h to the final stage, 1 h 30 min
+  for the base ECO's two passes, 1 h 50 min for the three 1.0 GHz rounds and
+  35 min for the 1.0 GHz sign-off and own checks. Two builds staggered on this
+  machine cannot route at the same time (each detailed route takes about
+  28 GB of the 47 GB), so the second build is a run of its own.
 - No sign-off check and no own check fails on release 1.1's databases;
   `signoff/pending` is empty and has been removed.
 
-Fixed in the flow since release 1.1, not yet in a signed-off build
+Fixed in the flow since release 1.1, built in build A but not yet released
 (`runs/rebuild_order.rst`):
 
 - The clock tree stage (`flow/post_cts.tcl`) and the ECO stage's first pass
@@ -127,46 +143,44 @@ Fixed in the flow since release 1.1, not yet in a signed-off build
   now reads SPEF, SDC and SPEF, as the rounds and the sign-off do.
 - The global route hook's timing repair stopped with EST-0104 after its clock
   edits; it now runs to its end.
+- The base ECO's first pass stopped in detailed routing with DRT-1231 ("pin
+  ... does not have access point") in two clean builds of release 1.1's flow
+  and in build A before this fix. The cause: an unchanged net whose old wire
+  reaches a flop's pin planar on the pin's M2 shape, off its access points, is
+  ripped up by the incremental route's search and repair, and the router then
+  finds no access point there. Every ECO route now takes out the wires of the
+  nets beside its changed cells and of every net that reaches such a pin off
+  its access points within 8 um of a global-route guide of a net to be routed
+  (`scripts/off_access_nets.py`), and checks before the route that none of
+  them kept a wire. In build A none of the five ECO routes stopped, nor B's two.
 
 Weaknesses found and left:
 
-- The base ECO's first pass stopped in detailed routing with DRT-1231 ("pin
-  ... does not have access point") in two clean builds of release 1.1's flow
-  and again in the clean build A of this flow (`runs/rebuild_order.rst`), so
-  no build of this flow has yet gone past the base ECO's first pass. The cause:
-  an unchanged net whose old wire reaches a flop's pin planar on the pin's M2
-  shape, off its access points, is ripped up by the incremental route's search
-  and repair, and the router then finds no access point there; in build A's
-  routed database 19,631 of the 23,475 signal pins with an M2 shape are reached
-  that way, on 11,994 nets. Rerouting only the nets beside the changed cells
-  was not enough. Every ECO route now also takes out the wires of every net
-  that reaches a pin off its access points (`scripts/off_access_nets.py`); on
-  build A's first-pass database that route converged to 0 violations in
-  42 minutes, but no build has yet run an ECO stage with it.
+- The 8 um reach is two of the router's search-and-repair workers; it was
+  chosen from the worker's size and from where the stops lay, not proved. A
+  route that stops would still end the run, with DRT-1231 named in the log.
+- Cost: the off-access nets make the ECO routes longer: 13,174 nets to route
+  in the base's first pass (37 min), 3,481 in its second (30 min), 2,716 and
+  fewer in the 1.0 GHz rounds (28 min and less), against tens of nets before.
+  The router's first two iterations pass over the whole block even for a few
+  nets, so a route takes no less than about 25 minutes.
 - The clock tree stage estimates every clock wire on M5. The global route gives
   a few tree nets up to twice the estimate's wire length and routes the leaf
   nets on M2 and M3 as well, so the global route hook still strengthens or
   splits about 35 clock drivers; the estimate's layer was not the cause and
   was left (`runs/rebuild_order.rst`).
-- `make signoff` now runs the base revision's sign-off beside the 1.0 GHz
-  rounds. That recipe has not yet run through in a build, and how much memory
-  the sign-off takes beside a detailed route (about 30 GB) has not been
-  measured; the routes wait for 32 GB, the sign-off does not.
+- Memory: in build A's run the base sign-off ran beside a detailed route and a
+  round waiting for memory, and the free memory fell to 4 GB (08:22, with
+  build B's route beside it). In one build alone the round is the route, so
+  the 4.2 GB of the waiting round's session are not there; by that reading
+  about 8 GB stay free. The routes wait for 32 GB; the sign-off does not.
 - The global route stage's databases of two builds differ in about 151,000
-  bytes although their DEF, netlist and route guides are the same; what the
-  differing bytes hold was not read.
-- An ECO round's incremental route moves neighbouring wires: hold at FF read
-  about 3 ps under what a round had repaired it to, which the rounds' 12 ps
-  margin covers. The ECO routes now reroute far more nets (13,190 on build A's
-  first pass, about a quarter of the block's nets, against 932 in release
-  1.1's first pass), which moves more wires after hold has been repaired;
-  after the last pass of each revision only the 12 ps margin covers that.
-- Cost: that route took 42 minutes on 8 threads. A fresh route reaches those
-  pins off their access points again, so the base revision's second pass and
-  each of the three 1.0 GHz rounds will reroute about as many nets; five such
-  routes put a clean `make signoff` at an estimated seven hours or more (not
-  measured). Limiting the rerouted off-access nets to those near the changed
-  cells is the next thing to try.
+  bytes although their DEF, netlist, guides, wires, ids, properties and
+  global-route cell usage are the same; what the differing bytes hold was not
+  found.
+- An ECO round's incremental route moves neighbouring wires after hold has
+  been repaired; with the off-access nets it moves more of them. After the
+  last pass of each revision only the 12 ps hold margin covers that.
 - The fakeram views are typical only, so SRAM timing, power and drop figures are
   estimates; the Liberty models of the hand-off leave out the SDC's derates and
   take an ideal input transition; the three SPEF files are one extraction,
