@@ -485,9 +485,10 @@ ECO's first pass 49 min and its second pass 37 min without the wait for B's
 route; the base sign-off 26 min and its own checks 4 min, beside the rounds;
 the rounds about 35 min each. A clean ``make signoff`` thus takes about six
 hours on this machine. Each detailed route holds about 28 GB of the 47 GB, so
-two builds' routes run one after the other; two full builds staggered would
-take most of twelve hours, and the second build of a release is a run of its
-own. The lowest free memory in the run, 4 GB at 08:22, came with the base
+two builds' routes run one after the other. A build has about 3 h 35 min of
+detailed routing (56 min, then 37.6, 30.2, 28.5, 32.1 and 29.7 min), so two
+full builds staggered would take about nine hours, more than a run window,
+and the second build of a release is a run of its own. The lowest free memory in the run, 4 GB at 08:22, came with the base
 sign-off's two largest processes (5.3 and 4.1 GB) beside build B's route
 (27.5 GB) and A's first round waiting for memory (4.2 GB).
 
