@@ -11,12 +11,13 @@ interface specification, and these notes give what the chip needs beyond it.
 Both revisions are signed off; the README lists the weaknesses that stay
 open.
 
-The figures below were read from the base revision's final database of the
-fourth route (flow variant ``eco``, with the ECO stage's second pass, built at
-commit d2dc6c9; ``runs/eco_base_second.rst``), which we call the base database. On
-it we ran ``make handoff-base``, the clock report at each corner and the scan
-shift. The 1.0 GHz revision's figures, where they differ, come from its final
-database (flow variant ``eco1g``) of the same run.
+The figures below were read from the base revision's final database of build
+C, release 1.2's first build (flow variant ``eco``, built by one ``make
+signoff`` from a clean checkout at commit 3615959; ``runs/release_1_2.rst``),
+which we call the base database. On it we ran ``make handoff-base``, the clock
+report at each corner and the scan shift. The 1.0 GHz revision's figures,
+where they differ, come from its final database (flow variant ``eco1g``) of the
+same build.
 
 Outline and pins
 ----------------
@@ -130,40 +131,40 @@ database, with extracted parasitics, gives the following for ``clk``.
      - SRAM lead over the mean (ps)
      - Clock tree path of the model (ps)
    * - SS
-     - 417.2
-     - 138.5
-     - 258.5 to 326.9
-     - 69.9 to 141.8
-     - 242.7 to 518.8
+     - 403.6
+     - 139.2
+     - 254.6 to 323.1
+     - 60.4 to 132.2
+     - 238.9 to 512.8
    * - TT
-     - 325.1
-     - 124.5
-     - 199.0 to 256.9
-     - 51.4 to 113.2
-     - 188.1 to 419.0
+     - 312.4
+     - 122.5
+     - 195.5 to 246.2
+     - 50.9 to 104.1
+     - 184.6 to 410.5
    * - FF
-     - 273.5
-     - 119.1
-     - 165.6 to 218.7
-     - 40.6 to 97.2
-     - 157.6 to 365.4
+     - 261.6
+     - 115.2
+     - 162.5 to 202.9
+     - 46.0 to 88.6
+     - 154.5 to 357.0
 
 The 1.0 GHz revision keeps the tree unchanged. Its mean register arrival is
-417.1, 324.9 and 273.4 ps at SS, TT and FF, its SRAM clocks lead by 70.3 to
-141.6 ps at SS and 40.9 to 97.0 ps at FF, and the clock tree path of its models
-is 242.7 to 518.7 ps at SS, 188.0 to 418.9 ps at TT and 157.6 to 365.3 ps at FF.
+403.7, 312.6 and 261.7 ps at SS, TT and FF, its SRAM clocks lead by 60.5 to
+131.9 ps at SS and 46.1 to 88.2 ps at FF, and the clock tree path of its models
+is 239.3 to 512.8 ps at SS, 185.0 to 410.6 ps at TT and 155.0 to 357.1 ps at FF.
 
 The 14 SRAM clock pins are taken off the tree on branches of their own that lead
 the registers on purpose. The lead covers the macros' 50 ps hold and gives the
-read paths that time, and the worst hold slack at an SRAM input was +45.8 ps at
-FF (``u_way2.u_mh``). The base revision's ECO made the taps of ``u_way1.u_key``
-and ``u_way3.u_mh`` BUFx8 in place of BUFx4, since those clocks led by only 32.8
-and 38.7 ps at FF before it. The clock tree path of the timing models runs from below the earliest SRAM
+read paths that time, and the worst hold slack at an SRAM input was +44.1 ps at
+FF (``u_way2.u_mh``). The base revision's ECO resizes an SRAM clock tap that
+leads by less than 40 ps at FF; in this build every tap led by more, and none
+was resized. The clock tree path of the timing models runs from below the earliest SRAM
 tap to above the latest register, so neither of its ends is the register
 arrival. The chip should balance ``clk`` to the mean register arrival of the
 table and must leave the SRAM taps as they are. The ``apb_clk`` tree serves 80
-flops, and its clock tree path in the models is 55.0 to 67.4 ps at SS and 34.1
-to 39.2 ps at FF.
+flops, and its clock tree path in the models is 55.2 to 67.6 ps at SS and 34.2
+to 39.3 ps at FF.
 
 Resets
 ------
@@ -312,12 +313,12 @@ is the whole path from the bump contact to the cells, and its limit is 3% of
 share and lies outside this figure. The current that the grid was sized for is
 derived in the physical design notes (Power grid).
 
-The sign-off of the base revision measured 89.1 mW at the
+The sign-off of the base revision measured 89.0 mW at the
 typical corner on the workload, 66.8 mW of it in the macros, and a worst static
-drop of 14.6 mV (2.08%) on VDD at ``clkbuf_5_15_0_clk_regs`` and 14.5 mV
-(2.07%) on VSS at ``u_way0.u_age``. That is the block's share of the chip's
-drop budget at these feed points. The 1.0 GHz revision measured 91.7 mW, 68.3
-mW of it in the macros, and 15.2 mV (2.17%) on VDD and 14.8 mV (2.12%) on VSS
+drop of 15.2 mV (2.17%) on VDD at ``clkbuf_5_14_0_clk_regs`` and 14.6 mV
+(2.08%) on VSS at ``u_way0.u_age``. That is the block's share of the chip's
+drop budget at these feed points. The 1.0 GHz revision measured 91.6 mW, 68.3
+mW of it in the macros, and 15.8 mV (2.26%) on VDD and 14.9 mV (2.12%) on VSS
 at the same places.
 
 Views
@@ -417,9 +418,9 @@ Every check but two was seen to fail on a bad input:
 The two that were not seen to fail guard the format of the parasitic annotation
 report.
 
-A ``make handoff`` of the second route's database, with 4 threads on a machine
-shared with other jobs, took 10 min 18 s for both revisions. The base revision's
-steps took these times.
+``make handoff-base`` on build C's base database, with 8 threads while the
+same build's second 1.0 GHz round ran beside it (before its route), took 4 min 9 s.
+Its steps took these times.
 
 .. list-table::
    :header-rows: 1
@@ -427,19 +428,17 @@ steps took these times.
    * - Step
      - Time (s)
    * - Extraction
-     - 29
+     - 24
    * - Abstract
-     - 5
+     - 6
    * - Netlists
-     - 4
+     - 3
    * - SDC, functional mode
-     - 85
+     - 67
    * - SDC, shift mode
-     - 83
+     - 69
    * - Liberty at SS, TT and FF
-     - 36, 34 and 34
-   * - Check
-     - 1
+     - 24, 22 and 25
 
 The models of the base database give these clock-to-output delays at 5 fF, over
 every output of each clock.
@@ -451,18 +450,19 @@ every output of each clock.
      - ``clk`` (ps)
      - ``apb_clk`` (ps)
    * - SS
-     - 554.2 to 869.9
-     - 160.6 to 184.8
+     - 551.8 to 879.4
+     - 159.2 to 185.0
    * - TT
-     - 422.3 to 654.0
-     - 114.8 to 131.1
+     - 419.8 to 651.5
+     - 113.9 to 131.2
    * - FF
-     - 347.8 to 540.5
-     - 88.5 to 100.2
+     - 345.4 to 543.4
+     - 87.8 to 100.2
 
-The 1.0 GHz revision's models give 554.2 to 869.5 ps (``clk``) and 160.8 to
-184.8 ps (``apb_clk``) at SS, 422.3 to 653.8 and 115.1 to 131.1 ps at TT, and
-347.8 to 540.3 and 88.8 to 100.2 ps at FF.
+The 1.0 GHz revision's models give 547.4 to 879.7 ps (``clk``) and 159.1 to
+184.9 ps (``apb_clk``) at SS, 417.0 to 651.7 and 113.8 to 131.2 ps at TT, and
+343.2 to 543.4 and 87.8 to 100.2 ps at FF. ``make handoff-eco1g`` took 3 min
+49 s beside the revision's sign-off.
 
 Limits of the views
 -------------------

@@ -546,3 +546,9 @@ SHA-256), against which a later build at the same stage inputs can be held:
    * - eco1g/6_final
      - 15f25d082dba4f01
      - c431235ea22f6e1b
+
+Build C, release 1.2's first build, one uninterrupted ``make signoff`` from a
+clean checkout of commit 3615959, whose stage inputs are those of 9f92a9e,
+gave the same DEF and netlist as build A at all 15 stages, and its
+``--record`` runs wrote the same figures of both revisions as A's
+(``runs/release_1_2.rst``).

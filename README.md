@@ -11,7 +11,8 @@ timing ECO.
 
 ![routed layout](doc/images/layout.png)
 
-The routed base revision, 455 x 106 um. The 14 macros stand in one row along
+The routed base revision of release 1.2's first build (build C, Status),
+455 x 106 um. The 14 macros stand in one row along
 the south edge, request pins are on the north edge and result pins on the south
 edge at the east end. Standard cells are shaded by the unit that they belong
 to; the netlist is flat, so a gate without a unit name takes the unit of the
@@ -19,89 +20,75 @@ cells around it, and the shading is approximate.
 
 ## Status
 
-Release 1.1 is signed off, from the build described below: the base revision
-(960 MHz) reads SIGNOFF PASS on `signoff/mgt.toml` (28 checks passed with
-`--record`, and 29 with `--release`, the release bars, which compare the
-figures with the record), and the 1.0 GHz revision SIGNOFF PASS on
-`signoff/mgt_eco.toml` (29 checks passed with `--record`, 30 with
-`--release`). Every own check passes on both databases, among them the clock
-report's SRAM clock lead at FF (40.6 ps against 35 on the base) and the count
-of cells that the raise changed (5 of 48,964, 0.01%, against 5%). Release 1.1
-is marked in `runs/release_1_1.rst`; release 1.0, marked earlier from the
-fourth route's first base ECO (`runs/release_1_0.rst`), had the 1.0 GHz
-revision signed off and the base not.
+Release 1.2 is built once and signed off in that build, but not yet marked:
+its second build is not finished. Release 1.1 (`runs/release_1_1.rst`) stays
+the last marked release (its figures are in its record); its databases do
+not rebuild from its own checkout.
 
-Release 1.2 is open. Release 1.1's databases do not rebuild from its own
-checkout: two later clean builds took the clock tree stage's decisions in
-another order and stopped in the base ECO's detailed route (DRT-1231). Since
-then the flow has been changed towards rebuilding the same databases every
-time (`runs/rebuild_order.rst`): every list that a script edits is taken by
-name, the thread count is fixed, the first ECO pass reads its constraints as
-the sign-off does, the global route hook's timing repair runs to its end, and
-every ECO route also reroutes the nets beside its changed cells and every net
-that reaches a pin off its access points within 8 um of a new wire, and checks
-them before routing; `make stage-digests` and `make compare-builds` compare two
-builds stage by stage.
+Build C is the release's first build: one uninterrupted
+`make signoff SIGNOFF_ARGS=--record ECO1G_SIGNOFF_ARGS=--record` from a clean
+checkout of commit 3615959 with an empty `build/`, at 8 threads, from
+synthesis to the 1.0 GHz revision's own checks (11:37 to 16:39, 5 h 2 min, rc 0).
+In it the base revision (960 MHz) reads SIGNOFF PASS on `signoff/mgt.toml`
+(28 checks) and the 1.0 GHz revision SIGNOFF PASS on `signoff/mgt_eco.toml`
+(29 checks), and every own check passes on both databases, among them the
+clock report's SRAM clock lead at FF (46.0 ps against 35 on the base) and the
+count of cells that the raise changed (17 of 48,107, 0.04%, against 5%).
+`signoff run --release`, in a run of its own on each revision of build C,
+reads SIGNOFF PASS on both (29 checks on the base, 30 on the 1.0 GHz
+revision, the `record` check comparing every figure with the record). The figures in the table below are build C's.
 
-That flow has built both revisions once, in build A, and both sign off there,
-but not yet from one uninterrupted run at one commit. Build A is a clean
-checkout with an empty `build/`: its stages up to the final stage were made at
-commits 50d92e4, adf9059 and 7c03937, whose later changes did not touch those stages' inputs,
-and `make signoff SIGNOFF_ARGS=--record ECO1G_SIGNOFF_ARGS=--record` at commit
-9f92a9e rebuilt everything from the base ECO on. In that run the base revision
-reads SIGNOFF PASS on `signoff/mgt.toml` (28 checks; setup +45.6 ps at SS,
-hold +12.5, +15.9 and +11.9 ps at SS, TT and FF, drop 2.17% and 2.08% at
-89.0 mW) with every own check passing, and the 1.0 GHz revision
-SIGNOFF PASS on `signoff/mgt_eco.toml` (29 checks; setup +21.3 ps at SS at
-1.000 ns, hold +12.7, +15.9 and +12.0 ps, drop 2.26% and 2.12% at 91.6 mW, 17
-of 48,107 cells changed by the raise), again with every own check passing;
-the `make signoff` run ended with rc 0. A second clean
-build, B, gave the same DEF and netlist as A at every stage from synthesis to
-the base revision's final ECO stage; its 1.0 GHz rounds were not run. None of
-the five ECO routes stopped. Release 1.2 still needs the one uninterrupted run
-at one commit and a second build at that commit (Open items); build A's
-figures are in the record, not in the table below.
+The second build, D, is a clean checkout of the same commit with an empty
+`build/`, at 8 threads. From synthesis to the global route it gives the same
+DEF and netlist as C at every stage; its detailed route and the stages after
+it are still to run. Each detailed route holds about 28 GB of the machine's
+47 GB, so D's routes cannot run beside C's, and a full build takes about five
+hours. Release 1.2 is marked once D gives the same databases as C at every
+stage (Open items). Build A, made with the same stage inputs at earlier
+commits, gave the same DEF and netlist as C at all 15 stages, from synthesis
+to the 1.0 GHz revision's final stage (`runs/release_1_2.rst`).
 
-The figures below are release 1.1's. They come from the fourth route with the
-base ECO's second pass (`runs/route_fourth.rst`, `runs/eco_base_second.rst`).
-`make signoff` was
-started from a clean checkout with an empty `build/` at commit 7a489c7 and
-restarted at three fixes of the global route hook (commits d5ac870, 0e66191
-and 38d524f) and one of the ECO stage's hold margin (commit af79061), each
-restart redoing only the stages whose inputs had changed. The base database is
-thus built from synthesis to the clock tree at 7a489c7, from global route to
-the final stage at 38d524f, and through the ECO stage's first pass at af79061.
-In that build, at commit d2dc6c9, `make eco` ran the new second pass (the first
-pass's inputs were unchanged, and its database was kept as the second pass's
-input, as the run record says) and `make eco1g` redid the three 1.0 GHz rounds.
-The sign-off steps of the `make signoff` recipe were then run as their own
-targets in that checkout, at commits b3bd8d7 (base) and 19f5a14 (1.0 GHz
-revision), which changed only the pending list and the 1.0 GHz configuration's
-frozen exceptions:
-`signoff run signoff/mgt.toml --record` and `--release`, `make own-checks`,
-`make clock-report` and `make macro-power` on the base, and `make
-signoff-eco1g` with `--record`, `signoff run signoff/mgt_eco.toml --release`
-and the same own checks on the 1.0 GHz revision. The RTL, synthesis,
-floorplan, grid and placement are those of the clean checkout, unchanged since
-the third route.
+What changed since release 1.1 is in the flow only, so that it builds the same
+databases every time (`runs/rebuild_order.rst`): every list that a script
+edits is taken by name, the thread count is fixed, the first ECO pass reads
+its constraints as the sign-off does, the global route hook's timing repair
+runs to its end, every ECO route also reroutes the nets beside its changed
+cells and every net that reaches a pin off its access points within 8 um of a
+new wire, and checks them before routing, and every detailed route waits for
+its memory. `make stage-digests` and `make compare-builds` compare two builds
+stage by stage. No target, RTL, constraint or floorplan changed.
+
+How the figures were made: in build C's checkout, `make signoff
+SIGNOFF_ARGS=--record ECO1G_SIGNOFF_ARGS=--record` built the base revision
+(synthesis, floorplan, placement, clock tree, global and detailed route, final
+stage, and the ECO stage's two passes), then ran the base sign-off and own
+checks (`make own-checks`, `make clock-report`, `make macro-power`) beside the
+three 1.0 GHz rounds, and then the 1.0 GHz sign-off and the same own checks
+with the count of changed cells. `runs/signoff.csv` is that run's record of
+both revisions. `signoff run signoff/mgt.toml --release` and `signoff run
+signoff/mgt_eco.toml --release` then ran on build C's databases in runs of
+their own, and `make handoff` wrote both revisions' views from them.
 
 ## Targets and results
 
+The figures are build C's, at commit 3615959 (Status): the `--record` runs of
+`make signoff` and its own checks.
+
 | Target | Limit | Base, 960 MHz | 1.0 GHz revision | Where from |
 |---|---|---|---|---|
-| Core clock | 1.0417 ns, 1.000 ns | setup +60.9 ps at SS | setup +23.5 ps at SS at 1.000 ns | sign-off `slack` |
-| Hold at SS, TT, FF | 0 | +12.0, +16.3, +8.9 ps | +12.1, +16.3, +9.1 ps | sign-off `slack` |
+| Core clock | 1.0417 ns, 1.000 ns | setup +45.6 ps at SS | setup +21.3 ps at SS at 1.000 ns | sign-off `slack` |
+| Hold at SS, TT, FF | 0 | +12.5, +15.9, +11.9 ps | +12.7, +15.9, +12.0 ps | sign-off `slack` |
 | Sustained first-bucket lookups | at least 996 per 1,000 cycles | 996 | 996 | sign-off `bench`, `test=workload` |
 | First-bucket latency | at most 9 cycles | 7 (8 behind a maintenance slot) | 7 (8) | sign-off `bench` |
-| Cells | about 50,000 | 37,093 at synthesis, 48,964 placed without fill and taps | 48,968 placed without fill and taps | sign-off `size`, `make vt-share` |
-| SLVT share of cells | at most 35% | 3.1% | 3.1% | `make vt-share` |
-| Cells changed by the ECO | at most 5% | | 5 of 48,964 (0.01%): 4 added, 1 Vt swap | `scripts/eco_count.py` |
-| Starting utilization | 52% | 51.95% (55.0% at the end) | same outline | `flow/floorplan.py`, sign-off `placement` |
-| Static drop per rail | at most 3% | VDD 2.08%, VSS 2.07% at 89.1 mW | VDD 2.17%, VSS 2.12% at 91.7 mW | sign-off `ir` and `power` |
-| Clock pin slew at TT | at most 60 ps | 47.3 ps | 47.3 ps | sign-off `clocks` |
-| Port register skew | 5% of the period | 42.0 ps at SS (limit 52.1) | 41.8 ps at SS (limit 50.0) | sign-off `clocks` |
-| SRAM clock lead at FF | at least 35 ps | 40.6 to 97.2 ps | 40.9 to 97.0 ps | `make clock-report` |
-| Hold at the SRAM inputs, FF | 0 | +45.8 ps | +45.8 ps | `make clock-report` |
+| Cells | about 50,000 | 37,093 at synthesis, 48,107 placed without fill, taps and decaps | 48,116 placed without fill, taps and decaps | sign-off `size`, `make vt-share` |
+| SLVT share of cells | at most 35% | 3.2% | 3.3% | `make vt-share` |
+| Cells changed by the ECO | at most 5% | | 17 of 48,107 (0.04%): 9 added, 1 resized, 7 Vt swaps | `scripts/eco_count.py` |
+| Starting utilization | 52% | 51.95% (55% at the end) | same outline | `flow/floorplan.py`, the final stage's report |
+| Static drop per rail | at most 3% | VDD 2.17%, VSS 2.08% at 89.0 mW | VDD 2.26%, VSS 2.12% at 91.6 mW | sign-off `ir` and `power` |
+| Clock pin slew at TT | at most 60 ps | 49.9 ps | 49.9 ps | sign-off `clocks` |
+| Port register skew | 5% of the period | 41.8 ps at SS (limit 52.1) | 41.8 ps at SS (limit 50.0) | sign-off `clocks` |
+| SRAM clock lead at FF | at least 35 ps | 46.0 to 88.6 ps | 46.1 to 88.2 ps | `make clock-report` |
+| Hold at the SRAM inputs, FF | 0 | +44.1 ps | +44.1 ps | `make clock-report` |
 | Macro power | 3, 5, 9 mW | within 10% each, 66.8 mW for 14 | within 10% each, 68.3 mW for 14 | `make macro-power` |
 | DRC, LVS, routing | clean | 0, 0, 0 | 0, 0, 0 | sign-off `drc`, `lvs`, `routing` |
 | Equivalence to the frozen RTL | proved | passed | passed, and the frozen checks | sign-off `equiv`, `rtl` |
@@ -118,21 +105,20 @@ depend on them are estimates.
 
 ## Open items
 
-- Release 1.2: one uninterrupted `make signoff` from a clean checkout at one
-  commit, with both revisions at SIGNOFF PASS and every own check passing,
-  `--release` on each, a second clean build at that commit compared stage by
-  stage with `make compare-builds`, and the hand-off views of both revisions.
-  Not done yet (Status). From build A's stage times, one clean `make signoff`
-  takes about six hours at 8 threads: about 2 h to the final stage, 1 h 30 min
-  for the base ECO's two passes, 1 h 50 min for the three 1.0 GHz rounds and
-  35 min for the 1.0 GHz sign-off and own checks. Two builds staggered on this
-  machine cannot route at the same time (each detailed route takes about
-  28 GB of the 47 GB), so the second build is a run of its own.
-- No sign-off check and no own check fails on release 1.1's databases;
+- Release 1.2 is not marked: build D, the second clean build at commit
+  3615959, has given the same DEF and netlist as build C from synthesis to the
+  global route, and its detailed route, final stage, both ECO passes, the
+  three 1.0 GHz rounds and its sign-off are still to run, in a run of their
+  own, followed by `make compare-builds` against build C's table and the
+  release's marking (`runs/release_1_2.rst`). The reason is the machine: each
+  detailed route holds about 28 GB of its 47 GB, so D's routes cannot run
+  beside C's, and one build takes about five hours at 8 threads (build C:
+  5 h 2 min).
+- No sign-off check and no own check fails on build C's databases;
   `signoff/pending` is empty and has been removed.
 
-Fixed in the flow since release 1.1, built in build A but not yet released
-(`runs/rebuild_order.rst`):
+Fixed in the flow since release 1.1, built in build C (and before it in build
+A) but not yet released (`runs/rebuild_order.rst`):
 
 - The clock tree stage (`flow/post_cts.tcl`) and the ECO stage's first pass
   walked the port registers in the order of a sort of the timer's object
@@ -152,32 +138,38 @@ Fixed in the flow since release 1.1, built in build A but not yet released
   nets beside its changed cells and of every net that reaches such a pin off
   its access points within 8 um of a global-route guide of a net to be routed
   (`scripts/off_access_nets.py`), and checks before the route that none of
-  them kept a wire. In build A none of the five ECO routes stopped, nor B's two.
+  them kept a wire. In builds A and C none of the five ECO routes stopped, nor
+  B's two.
 
 Weaknesses found and left:
 
 - The 8 um reach is two of the router's search-and-repair workers; it was
   chosen from the worker's size and from where the stops lay, not proved. A
   route that stops would still end the run, with DRT-1231 named in the log.
-- Cost: the off-access nets make the ECO routes longer: 13,174 nets to route
-  in the base's first pass (37 min), 3,481 in its second (30 min), 2,716 and
-  fewer in the 1.0 GHz rounds (28 min and less), against tens of nets before.
-  The router's first two iterations pass over the whole block even for a few
-  nets, so a route takes no less than about 25 minutes.
+- Cost: the off-access nets make the ECO routes longer: in build C, 13,174
+  nets to route in the base's first pass (38 min), 3,481 in its second
+  (26 min), and 2,716, 939 and 5,139 in the 1.0 GHz rounds (22, 23 and
+  20 min), against tens of nets before. The router's first two iterations
+  pass over the whole block even for a few nets, so a route takes no less than
+  about 20 minutes.
 - The clock tree stage estimates every clock wire on M5. The global route gives
   a few tree nets up to twice the estimate's wire length and routes the leaf
   nets on M2 and M3 as well, so the global route hook still strengthens or
   splits about 35 clock drivers; the estimate's layer was not the cause and
   was left (`runs/rebuild_order.rst`).
-- Memory: in build A's run the base sign-off ran beside a detailed route and a
-  round waiting for memory, and the free memory fell to 4 GB (08:22, with
-  build B's route beside it). In one build alone the round is the route, so
-  the 4.2 GB of the waiting round's session are not there; by that reading
-  about 8 GB stay free. The routes wait for 32 GB; the sign-off does not.
+- Memory: the routes wait for 32 GB; the sign-off does not. In build C's run
+  the lowest available memory was 7.6 GB (read every 30 s), when the base
+  revision's `--release` run (its largest processes 7.6 and 3.9 GB) ran beside
+  round 1's detailed route (26.9 GB).
 - The global route stage's databases of two builds differ in about 151,000
   bytes although their DEF, netlist, guides, wires, ids, properties and
   global-route cell usage are the same; what the differing bytes hold was not
   found.
+- The 1.0 GHz revision's round 2 reads the 14 SRAM clock taps (BUFx4) at
+  63.5 to 64.4 ps of slew at SS, over the round's own aim of 62 ps, and leaves
+  them, since it resizes in place only leaf drivers that are BUFx12 or
+  BUFx16f (`eco/round_2.tcl`, FLW-0792); the sign-off's clock pin slew limit
+  is at TT, where the worst clock pin reads 49.9 ps.
 - An ECO round's incremental route moves neighbouring wires after hold has
   been repaired; with the off-access nets it moves more of them. After the
   last pass of each revision only the 12 ps hold margin covers that.
@@ -249,6 +241,7 @@ writes the digest of the DEF and the netlist of every stage's database into
 `build/flow/stage_digests.tsv`, and `make compare-builds OTHER_DIGESTS=FILE`
 compares it with another build's table and fails where a stage differs or is
 missing. From a clean checkout the flow reaches the base revision's final
-stage in about two hours on 8 threads (build A of `runs/rebuild_order.rst`:
-global route 31 minutes, detailed routing 56 minutes at a peak of 30 GB); every
-detailed route waits until 32 GB are available. The `build/` folder may be a link to a cache folder.
+stage in about 1 h 45 min on 8 threads, and the whole `make signoff` takes
+about five hours (build C of `runs/release_1_2.rst`: global route 30 minutes,
+detailed routing 52 minutes at a peak of 29.5 GB, then five ECO routes of 20
+to 38 minutes); every detailed route waits until 32 GB are available. The `build/` folder may be a link to a cache folder.
