@@ -14,8 +14,8 @@ open.
 The figures below were read from the base revision's final database of build
 C, release 1.2's first build (flow variant ``eco``, built by one ``make
 signoff`` from a clean checkout at commit 3615959; ``runs/release_1_2.rst``),
-which we call the base database. On it we ran ``make handoff-base``, the clock
-report at each corner and the scan shift. The 1.0 GHz revision's figures,
+called the base database here. ``make handoff-base``, the clock report at
+each corner and the scan shift were run on it. The 1.0 GHz revision's figures,
 where they differ, come from its final database (flow variant ``eco1g``) of the
 same build.
 

@@ -6,7 +6,7 @@ The block is one flat level in ASAP7 with 14 fakeram macros. It is a strip about
 replication to the south. The macros stand in one row along the south edge, the
 logic sits in channels between them and in a band above them, and requests enter
 from the north while results leave to the south at the east end. The flow is
-OpenROAD-flow-scripts with our hooks in ``flow/``, and ``flow/floorplan.py``
+OpenROAD-flow-scripts with the project's hooks in ``flow/``, and ``flow/floorplan.py``
 derives the outline, the macro places and the pin regions from the synthesized
 netlist.
 
@@ -154,7 +154,7 @@ Buses along the strip
 
 Over the macros, M1 to M4 are blocked and M5 and M7 run across the strip, so only
 M6 runs along it there. In the band, M2, M4 and M6 run along the strip. M8 and M9
-carry power only. We count the free tracks along the strip at a cut as follows.
+carry power only. The free tracks along the strip at a cut are counted as follows.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +313,7 @@ macro, which joins them inside.
 
 The pitch is derived from the current. The block draws 110 to 130 mW at the
 typical corner, including about 66 mW of macros. The grid is frozen before the
-1.0 GHz revision, so we size it for 130 mW plus 4%, or 135 mW and 193 mA per rail
+1.0 GHz revision, so it is sized for 130 mW plus 4%, or 135 mW and 193 mA per rail
 at 0.7 V. That is 4.2 uA/um2 over the core (3.0 W/mm2), and 3.5 uA/um2 in the
 channels once the macro current is taken out. The limit is 3% of the supply, or
 21 mV, on each rail. Resistances are the platform's (rails 70.4 and 46.2 ohm/um on

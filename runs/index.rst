@@ -167,10 +167,10 @@ clock tree is with ideal clocks. Area counts cells, taps and macros.
      -
    * - :doc:`release_1_2`
      - Build C: one uninterrupted ``make signoff`` from a clean checkout of
-       3615959; build D, a second clean checkout, to the global route
-     - Both revisions signed off in build C (base SIGNOFF PASS, 1.0 GHz
-       SIGNOFF PASS, with ``--record`` and ``--release``); C the same as A at
-       every stage, D the same as C to the global route
+       3615959; build D, a second clean checkout of it, staggered after C
+     - Release 1.2: both revisions signed off in build C (base SIGNOFF PASS,
+       1.0 GHz SIGNOFF PASS, with ``--record`` and ``--release``) and in
+       build D; C the same as A, and D the same as C, at all 15 stages
      - +45.6 (base), +21.3 (1.0 GHz)
      - 0
      - +11.9 (base), +12.0 (1.0 GHz)

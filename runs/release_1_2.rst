@@ -1,11 +1,12 @@
 Release 1.2
 ===========
 
-Release 1.2 is to deliver both revisions of the block from one uninterrupted
-``make signoff`` at one commit, rebuilt the same by a second clean build. It
-is **not yet marked**: its first build, C, ran through and signs off both
-revisions, and its second build, D, has so far reached the global route stage.
-Release 1.1 (``runs/release_1_1.rst``) stays the last marked release.
+Release 1.2 delivers both revisions of the block from one uninterrupted
+``make signoff`` at commit 3615959 (build C), and a second clean build at the
+same commit (build D) gave the same DEF and netlist at all 15 stages and the
+same recorded sign-off figures. It replaces release 1.1
+(``runs/release_1_1.rst``), whose databases did not rebuild from its own
+checkout.
 
 .. list-table::
    :header-rows: 1
@@ -135,8 +136,11 @@ when the base revision's ``--release`` run (its largest processes 7.6 and
 Sign-off figures
 ----------------
 
-Build C's ``--record`` runs; ``runs/signoff.csv`` is their record. Build D's
-column is to be filled from its own ``make signoff``.
+Each build's ``--record`` runs within its ``make signoff``;
+``runs/signoff.csv`` is build C's record. Build D's ``--record`` runs wrote
+the same file, figure for figure, and every item line of D's two sign-off
+reports reads as C's (the same value, the same path), but for the folder that
+names the DRC markers.
 
 .. list-table::
    :header-rows: 1
@@ -148,54 +152,59 @@ column is to be filled from its own ``make signoff``.
      - 1.0 GHz, build D
    * - Verdict
      - SIGNOFF PASS, 28 checks
-     - not yet run
+     - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 29 checks (frozen: 0 changes)
-     - not yet run
+     - SIGNOFF PASS, 29 checks (frozen: 0 changes)
    * - Setup at SS, TT, FF (ps)
      - +45.6, +183.5, +242.4
-     -
+     - +45.6, +183.5, +242.4
      - +21.3, +158.7, +217.6 (at 1.000 ns)
-     -
+     - +21.3, +158.7, +217.6 (at 1.000 ns)
    * - Hold at SS, TT, FF (ps)
      - +12.5, +15.9, +11.9
-     -
+     - +12.5, +15.9, +11.9
      - +12.7, +15.9, +12.0
-     -
+     - +12.7, +15.9, +12.0
    * - Port register skew at SS (limit)
      - 41.8 ps (52.1)
-     -
+     - 41.8 ps (52.1)
      - 41.8 ps (50.0)
-     -
+     - 41.8 ps (50.0)
    * - Clock pin slew at TT
      - 49.9 ps
-     -
      - 49.9 ps
-     -
+     - 49.9 ps
+     - 49.9 ps
    * - Static drop VDD, VSS; power at TT
      - 2.17%, 2.08%; 89.0 mW
-     -
+     - 2.17%, 2.08%; 89.0 mW
      - 2.26%, 2.12%; 91.6 mW
-     -
+     - 2.26%, 2.12%; 91.6 mW
    * - SRAM clock lead at FF; worst SRAM input hold at FF
      - 46.0 to 88.6 ps; +44.1 ps
-     -
+     - 46.0 to 88.6 ps; +44.1 ps
      - 46.1 to 88.2 ps; +44.1 ps
-     -
+     - 46.1 to 88.2 ps; +44.1 ps
    * - DRC, LVS, routing
      - 0, 0, 0
-     -
      - 0, 0, 0
-     -
+     - 0, 0, 0
+     - 0, 0, 0
    * - Own checks
      - scan shift (32 chains, longest 250), four-state RTL and gates, SLVT
        3.2% of 48,107 cells, every macro's power within 10% (66.8 mW), clock
        report at SS, TT and FF: all pass
-     -
+     - scan shift (32 chains, longest 250), four-state RTL and gates, SLVT
+       3.2% of 48,107 cells, every macro's power within 10% (66.8 mW), clock
+       report at SS, TT and FF: all pass
      - cells changed by the raise 17 of 48,107 (0.04%: 9 added, 1 resized, 7
        Vt swaps), scan shift, four-state RTL and gates, SLVT 3.3% of 48,116
        cells, every macro's power within 10% (68.3 mW), clock report at
        1.0 ns: all pass
-     -
+     - cells changed by the raise 17 of 48,107 (0.04%: 9 added, 1 resized, 7
+       Vt swaps), scan shift, four-state RTL and gates, SLVT 3.3% of 48,116
+       cells, every macro's power within 10% (68.3 mW), clock report at
+       1.0 ns: all pass
 
 Against release 1.1 the base reads 15.3 ps less setup at SS (+45.6 against
 +60.9). Its worst path is of the same kind in both, from a way-3 key register
@@ -219,9 +228,11 @@ was made with the same stage inputs at commits 50d92e4 to 9f92a9e. In build C,
 after its run, ``make stage-digests`` and ``make compare-builds`` against A's
 table ended with "PASS 0 of 15 stages differ or are missing", and the
 figures that C's ``--record`` runs wrote are those that A's wrote, figure for
-figure. D's stages were
-hashed one by one with ``scripts/stage_digest.tcl``, as were C's while its run
-went on.
+figure. In build D, after its run, ``make stage-digests`` and
+``make compare-builds OTHER_DIGESTS=`` with C's table ended the same way,
+"PASS 0 of 15 stages differ or are missing", and D's table is C's, line for
+line. D's stages had also been hashed one by one with
+``scripts/stage_digest.tcl`` while its run went on, as C's were.
 
 .. list-table::
    :header-rows: 1
@@ -234,21 +245,70 @@ went on.
      - same DEF and netlist
    * - 5_route, 6_final
      - same DEF and netlist
-     - not yet built
+     - same DEF and netlist
    * - eco/6_eco_repair, eco/6_eco_round, eco/6_final
      - same DEF and netlist
-     - not yet built
+     - same DEF and netlist
    * - eco1g/6_eco_round1 to eco1g/6_final
      - same DEF and netlist
-     - not yet built
+     - same DEF and netlist
+
+Build D
+-------
 
 Build D is a second clean checkout of commit 3615959 with an empty
-``build/``, on 8 threads. It ran ``make global-route`` beside build C's first
-stages, at the lowest scheduling priority, and was stopped there: its detailed
-route would have waited for memory between C's routes and held C's next route
-back, since a detailed route holds about 28 GB of the machine's 47 GB. Its
-detailed route and every stage after it, and its sign-off, are to run in a
-run of their own.
+``build/`` (a link to another empty cache folder), on 8 threads. It ran
+``make global-route`` beside build C's first stages, at the lowest scheduling
+priority, and was stopped there, since a detailed route holds about 28 GB of
+the machine's 47 GB and D's would have held C's routes back. Once C was done,
+a fresh clone of the same commit, linked to D's build folder, ran
+
+::
+
+    make signoff SIGNOFF_ARGS=--record ECO1G_SIGNOFF_ARGS=--record
+
+from 17:13 to 20:28 (3 h 14 min), with rc 0. The stages up to the global
+route were up to date (each stage is redone when its inputs' content changes,
+and the checkout's files were those of the first clone), so the run began
+with the detailed route. Nothing else ran on the machine beside it but the
+stage digests of its finished stages (single-thread OpenROAD sessions). Its
+detailed routes took less time than C's, which shared the machine with the
+runs listed under build C; they ended with the same violation counts in every
+iteration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Detailed route
+     - 33 min 5 s, peak 29.7 GB, 0 violations; database 17:47
+   * - Base ECO, first pass (114 cells, 13,174 nets)
+     - detailed route 23 min 54 s (15,130, 977, 511, 5, 0 violations), peak
+       28.1 GB; database 18:20
+   * - Base ECO, second pass (3,481 nets)
+     - detailed route 19 min 19 s (3,244, 253, 154, 0), peak 28.2 GB;
+       database 18:46
+   * - Base revision's final stage and GDS; base sign-off with ``--record``
+       and own checks, beside round 1
+     - 18:49; 18:49 to 19:08
+   * - 1.0 GHz rounds 1, 2 and 3
+     - detailed routes 20 min 6 s (4,004, 197, 102, 0), 19 min 37 s (647,
+       97, 60, 8, 8, 0) and 18 min 45 s (4,552, 325, 134, 0), peak 28.4 GB;
+       databases 19:16, 19:42, 20:07
+   * - 1.0 GHz final stage and GDS; its sign-off with ``--record`` and own
+       checks
+     - 20:10; 20:10 to 20:28
+
+The lowest available memory in D's run, read every 30 s, was 13.8 GB at
+19:02, when the base sign-off ran beside round 1's detailed route.
+
+Then, in runs of their own in D's checkout and on D's databases, the same two
+``signoff run ... --release`` commands as in build C read SIGNOFF PASS with 29
+checks on the base (20:34 to 20:50) and with 30 checks on the 1.0 GHz
+revision (20:50 to 21:07), each with the ``record`` check passing 20 of 20
+figures against ``runs/signoff.csv``. D's hand-off views were not built; the
+release's views are C's.
 
 Hand-off views
 --------------
@@ -261,8 +321,10 @@ figures of the views are in the integration notes.
 What differs or went unchecked
 ------------------------------
 
-- Build D is not yet built past the global route, so release 1.2 is not
-  marked.
+- Build D ran in two invocations of make at the same commit, from two
+  clones of it: ``make global-route``, stopped there, and ``make signoff``,
+  which took the stages up to the global route as up to date. Build C is the
+  one uninterrupted run.
 - The database files of two builds differ in bytes from the global route stage
   on, although their DEF and netlist are the same (``runs/rebuild_order.rst``);
   the comparison is of the DEF and the netlist, not of the database files.

@@ -20,10 +20,9 @@ cells around it, and the shading is approximate.
 
 ## Status
 
-Release 1.2 is built once and signed off in that build, but not yet marked:
-its second build is not finished. Release 1.1 (`runs/release_1_1.rst`) stays
-the last marked release (its figures are in its record); its databases do
-not rebuild from its own checkout.
+Release 1.2 is the current release (`runs/release_1_2.rst`), built at
+commit 3615959. It replaces release 1.1 (`runs/release_1_1.rst`), whose
+databases did not rebuild from its own checkout.
 
 Build C is the release's first build: one uninterrupted
 `make signoff SIGNOFF_ARGS=--record ECO1G_SIGNOFF_ARGS=--record` from a clean
@@ -38,15 +37,17 @@ count of cells that the raise changed (17 of 48,107, 0.04%, against 5%).
 reads SIGNOFF PASS on both (29 checks on the base, 30 on the 1.0 GHz
 revision, the `record` check comparing every figure with the record). The figures in the table below are build C's.
 
-The second build, D, is a clean checkout of the same commit with an empty
-`build/`, at 8 threads. From synthesis to the global route it gives the same
-DEF and netlist as C at every stage; its detailed route and the stages after
-it are still to run. Each detailed route holds about 28 GB of the machine's
-47 GB, so D's routes cannot run beside C's, and a full build takes about five
-hours. Release 1.2 is marked once D gives the same databases as C at every
-stage (Open items). Build A, made with the same stage inputs at earlier
-commits, gave the same DEF and netlist as C at all 15 stages, from synthesis
-to the 1.0 GHz revision's final stage (`runs/release_1_2.rst`).
+The second build, D, is another clean checkout of the same commit with an
+empty `build/`, at 8 threads, staggered after C so that no two detailed
+routes shared the memory (`make global-route` beside C's first stages, then
+`make signoff` with the same arguments, 3 h 14 min, rc 0). Both revisions
+read SIGNOFF PASS in D too, with `--record` and then with `--release` in runs
+of their own, every own check passes, its `--record` runs wrote
+the same `runs/signoff.csv` as C's, and `make compare-builds` against C's
+table reads "PASS 0 of 15 stages differ or are missing": the same DEF and
+netlist at every stage from synthesis to the 1.0 GHz revision's final stage.
+Build A, made with the same stage inputs at earlier commits, also gave the
+same DEF and netlist as C at all 15 stages.
 
 What changed since release 1.1 is in the flow only, so that it builds the same
 databases every time (`runs/rebuild_order.rst`): every list that a script
@@ -105,20 +106,11 @@ depend on them are estimates.
 
 ## Open items
 
-- Release 1.2 is not marked: build D, the second clean build at commit
-  3615959, has given the same DEF and netlist as build C from synthesis to the
-  global route, and its detailed route, final stage, both ECO passes, the
-  three 1.0 GHz rounds and its sign-off are still to run, in a run of their
-  own, followed by `make compare-builds` against build C's table and the
-  release's marking (`runs/release_1_2.rst`). The reason is the machine: each
-  detailed route holds about 28 GB of its 47 GB, so D's routes cannot run
-  beside C's, and one build takes about five hours at 8 threads (build C:
-  5 h 2 min).
-- No sign-off check and no own check fails on build C's databases;
+- No sign-off check and no own check fails on build C's or build D's databases;
   `signoff/pending` is empty and has been removed.
 
-Fixed in the flow since release 1.1, built in build C (and before it in build
-A) but not yet released (`runs/rebuild_order.rst`):
+Fixed in the flow since release 1.1 and released in 1.2, built in builds C
+and D (and before them in build A) (`runs/rebuild_order.rst`):
 
 - The clock tree stage (`flow/post_cts.tcl`) and the ECO stage's first pass
   walked the port registers in the order of a sort of the timer's object
@@ -138,7 +130,7 @@ A) but not yet released (`runs/rebuild_order.rst`):
   nets beside its changed cells and of every net that reaches such a pin off
   its access points within 8 um of a global-route guide of a net to be routed
   (`scripts/off_access_nets.py`), and checks before the route that none of
-  them kept a wire. In builds A and C none of the five ECO routes stopped, nor
+  them kept a wire. In builds A, C and D none of the five ECO routes stopped, nor
   B's two.
 
 Weaknesses found and left:
