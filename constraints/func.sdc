@@ -99,9 +99,9 @@ set_false_path -hold -from [get_ports apb_rst_n]
 # CLOCK CROSSINGS
 # The APB crossing is a four-phase handshake. Request, acknowledge and the APB reset
 # pass two-flop synchronizers, and the address, data and read words are held stable
-# while their handshake is high, for at least two cycles of the receiving clock. We
-# bound every crossing wire to one core clock period, so the held words settle
-# before the synchronized handshake samples them, and leave hold unchecked because
+# while their handshake is high, for at least two cycles of the receiving clock.
+# Every crossing wire is bounded to one core clock period, so the held words settle
+# before the synchronized handshake samples them, and hold is left unchecked because
 # the receiving clock has no phase relation to the launch.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]

@@ -94,8 +94,8 @@ set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 # CLOCK CROSSINGS
 # No chain crosses between the clocks, but the functional crossing wires stay in the
 # netlist. The APB crossing is a four-phase handshake whose held words are stable for
-# at least two cycles of the receiving clock, so we keep the functional bound of one
-# core clock period on every crossing wire that starts at a register, and leave hold
+# at least two cycles of the receiving clock, so every crossing wire that starts at a
+# register keeps the functional bound of one core clock period, and hold is left
 # unchecked because the receiving clock has no phase relation to the launch. The APB
 # reset also reaches the core half through both bypassed synchronizers, and that path
 # keeps ordinary timing against the tester period.

@@ -160,7 +160,7 @@ utl::report "Macro supply stacks: $clear clear of the M8 straps, $inside inside 
 # from their stacks. Each M8 strap is narrow and centred on a rail of its own net,
 # VDD on odd and VSS on even multiples of 0.27 um above the core edge, and runs the
 # full width of the core, over the macros too. pdngen repairs channels under such
-# straps and fails, so we draw them here and let pdngen add only the vias to M9.
+# straps and fails, so they are drawn here and pdngen adds only the vias to M9.
 foreach net_name {VDD VSS} {
   set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
   set y [dict get $first_strap $net_name]

@@ -3,8 +3,8 @@
 set_wire_rc -clock -layer M5
 
 # SRAM CLOCK PINS
-# The tree builder would put the SRAM clock pins on one macro tree of their own. We
-# take them off the clock net here, and the post-tree hook gives each an early tap.
+# The tree builder would put the SRAM clock pins on one macro tree of their own. They
+# are taken off the clock net here, and the post-tree hook gives each an early tap.
 set ::sram_clock_nets {}
 # Macros in the order of their names, as every list that the flow's hooks edit.
 foreach entry [lsort -index 0 [lmap inst [[ord::get_db_block] getInsts] {list [$inst getName] $inst}]] {
