@@ -29,18 +29,21 @@ early: global-place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 # SIGN-OFF
-# The base revision is built through its timing ECO first. Its sign-off and own
-# checks then run while the 1.0 GHz revision's rounds are built (two jobs; every
-# detailed route waits for its memory), and the 1.0 GHz revision's checks follow
-# its rounds. Every check of both runs, and the target fails at the end if any of
-# them failed. The base branch's output goes to build/signoff_base.log.
+# The base revision is built through its timing ECO first. Its hand-off views,
+# sign-off and own checks then run while the 1.0 GHz revision's rounds are built
+# (two jobs; every detailed route waits for its memory), and the 1.0 GHz
+# revision's views and checks follow its rounds. The views come first because the
+# sign-off compares the committed abstract and timing models with them. Every
+# check of both runs, and the target fails at the end if any of them failed. The
+# base branch's output goes to build/signoff_base.log.
 signoff: eco
 	@$(MAKE) --no-print-directory -k -j2 signoff-base-checks signoff-eco1g-checks
 
 .PHONY: signoff-base-checks signoff-eco1g-checks
 signoff-base-checks: eco
 	@failed=0; \
-	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || failed=1; \
+	{ $(MAKE) --no-print-directory handoff-base || failed=1; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || failed=1; \
 	  $(MAKE) --no-print-directory own-checks CHECK_DATABASE=$(ECO_RESULTS)/6_final.odb || failed=1; \
 	  $(MAKE) --no-print-directory clock-report || failed=1; \
 	  $(MAKE) --no-print-directory macro-power || failed=1; \
@@ -51,6 +54,7 @@ signoff-base-checks: eco
 
 signoff-eco1g-checks: eco1g
 	@failed=0; \
+	$(MAKE) --no-print-directory handoff-eco1g || failed=1; \
 	$(MAKE) --no-print-directory signoff-eco1g || failed=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_DATABASE=$(ECO1G_DATABASE) || failed=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DATABASE=$(ECO1G_DATABASE) CLOCK_PERIOD=1000.0 || failed=1; \

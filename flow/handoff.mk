@@ -3,7 +3,7 @@ HANDOFF_THREADS ?= $(FLOW_THREADS)
 HANDOFF_BASE_DATABASE ?= $(ECO_RESULTS)/6_final.odb
 ECO1G_DATABASE ?= $(FLOW_BUILD)/results/asap7/mgt/eco1g/6_final.odb
 
-.PHONY: handoff handoff-base handoff-eco1g
+.PHONY: handoff handoff-base handoff-eco1g model-check model-check-base model-check-eco1g
 
 # REVISIONS
 # With the default databases the target builds them first; a database given on
@@ -28,10 +28,35 @@ HANDOFF_LOGS = $(abspath $(HANDOFF_DIR))/logs/$(HANDOFF_REVISION)
 # Each script prints a line that starts with HANDOFF when it is done.
 handoff_session = cd $(FLOW_PROJECT) && \
   env HANDOFF_DATABASE=$(abspath $(HANDOFF_DATABASE)) HANDOFF_OUT=$(HANDOFF_WORK) \
-  HANDOFF_LOGS=$(HANDOFF_LOGS) FLOW_HOME=$(FLOW_HOME) $(3) \
+  HANDOFF_LOGS=$(HANDOFF_LOGS) HANDOFF_REVISION=$(HANDOFF_REVISION) FLOW_HOME=$(FLOW_HOME) $(3) \
   openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/$(1) \
   > $(HANDOFF_LOGS)/$(2).log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/$(2).log; exit 1; }; \
   grep '^HANDOFF' $(HANDOFF_LOGS)/$(2).log
+
+# TIMING MODELS
+# Each corner and mode has a late model (the library of late, max timing) and an
+# early one (min timing), written by scripts/write_model.py from a sweep of the
+# block's own timing (flow/handoff_model.tcl). The axes cover the SDC's
+# BUFx2_ASAP7_75t_L driver, whose transitions at the pins run from about 3 to
+# 170 ps over the corners, and its 5 and 10 fF loads, with room on both sides.
+MODEL_TRANSITIONS = 2 5 10 20 40 80 160 320
+MODEL_LOADS = 1 2.5 5 10 20 40
+# Sessions side by side, and threads in each. Each holds about 2 GB, and the
+# hand-off of the base revision runs beside the 1.0 GHz revision's routes.
+MODEL_JOBS ?= 3
+MODEL_THREADS ?= 2
+
+# MODEL CHECK
+# Times the block's ports with the netlist and SPEF and with the models, at each
+# corner in each mode, and compares (flow/model_check.tcl, scripts/model_check.py).
+# The check points lie between the axes' points: data transition and output load
+# in pairs, crossed with the clock transitions, and the SDC's own driver and loads.
+CHECK_POINTS = {3 1.6} {28 7} {113 14} {226 28}
+CHECK_CLOCK_TRANSITIONS = 3 28 113
+# $(1) views folder, $(2) folder of the check's runs, $(3) revision
+model_check_run = $(PYTHON) scripts/handoff_models.py check --views $(1) --work $(2) --revision $(3) \
+  --flow-home $(FLOW_HOME) --jobs $(MODEL_JOBS) --threads $(MODEL_THREADS) \
+  --points "$(CHECK_POINTS)" --clock-transitions "$(CHECK_CLOCK_TRANSITIONS)"
 
 # VIEWS
 # The database is only read, and a missing one stops the target, which never runs
@@ -48,8 +73,22 @@ handoff-base handoff-eco1g:
 	@$(call handoff_session,handoff_netlist.tcl,netlist)
 	@$(call handoff_session,handoff_sdc.tcl,sdc_func,HANDOFF_MODE=func HANDOFF_PERIOD=$(HANDOFF_PERIOD))
 	@$(call handoff_session,handoff_sdc.tcl,sdc_shift,HANDOFF_MODE=shift HANDOFF_PERIOD=$(HANDOFF_PERIOD))
-	@$(call handoff_session,handoff_liberty.tcl,liberty_slow,HANDOFF_CORNER=slow)
-	@$(call handoff_session,handoff_liberty.tcl,liberty_typical,HANDOFF_CORNER=typical)
-	@$(call handoff_session,handoff_liberty.tcl,liberty_fast,HANDOFF_CORNER=fast)
-	@$(call handoff_session,handoff_check.tcl,check)
+	@$(PYTHON) scripts/handoff_models.py models --views $(HANDOFF_WORK) --logs $(HANDOFF_LOGS) \
+	  --database $(HANDOFF_DATABASE) --revision $(HANDOFF_REVISION) --flow-home $(FLOW_HOME) \
+	  --jobs $(MODEL_JOBS) --threads $(MODEL_THREADS) \
+	  --transitions "$(MODEL_TRANSITIONS)" --loads "$(MODEL_LOADS)"
+	@$(PYTHON) scripts/handoff_check.py --views $(HANDOFF_WORK) > $(HANDOFF_LOGS)/check.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_LOGS)/check.log; exit 1; }; cat $(HANDOFF_LOGS)/check.log
+	@{ $(call model_check_run,$(HANDOFF_WORK),$(HANDOFF_LOGS)/check,$(HANDOFF_REVISION)); } \
+	  > $(HANDOFF_LOGS)/model_check.txt 2>&1; status=$$?; cat $(HANDOFF_LOGS)/model_check.txt; exit $$status
 	rm -rf $(HANDOFF_FOLDER) && mv $(HANDOFF_WORK) $(HANDOFF_FOLDER)
+
+# The model check alone, on the views that make handoff wrote.
+model-check: model-check-base model-check-eco1g
+model-check-base: HANDOFF_REVISION = base
+model-check-eco1g: HANDOFF_REVISION = eco1g
+model-check-base model-check-eco1g:
+	@test -f $(HANDOFF_FOLDER)/lib/mgt_func_slow_late.lib || { echo "$@: no views in $(HANDOFF_FOLDER); run make handoff"; exit 1; }
+	@{ $(call model_check_run,$(HANDOFF_FOLDER),$(abspath $(HANDOFF_DIR))/check/$(HANDOFF_REVISION),$(HANDOFF_REVISION)); } \
+	  > $(abspath $(HANDOFF_DIR))/model_check_$(HANDOFF_REVISION).txt 2>&1; status=$$?; \
+	  cat $(abspath $(HANDOFF_DIR))/model_check_$(HANDOFF_REVISION).txt; exit $$status

@@ -6,7 +6,8 @@ stage's database (scripts/stage_digest.tcl) and writes a table, one stage a line
 stage, DEF digest, netlist digest. A stage whose database is missing gets the
 word 'missing', and the command then fails, since a build without it cannot be
 compared. 'compare' reads two such tables and fails on any stage that is missing
-from either, differs in either file, or appears in one table only.
+from either, differs in either file, or appears in one table only. A table may
+also be a run record's list-table of the first 16 digits (a file ending in .rst).
 """
 import argparse
 import hashlib
@@ -80,7 +81,31 @@ def write(args):
     return 0
 
 
+def read_record(path):
+    """The digest table of a run record: an rst list-table headed Stage, DEF, Netlist."""
+    lines = [line.strip() for line in Path(path).read_text().splitlines()]
+    for start, line in enumerate(lines):
+        if lines[start:start + 3] == ["* - Stage", "- DEF", "- Netlist"]:
+            break
+    else:
+        raise SystemExit(f"FAIL: {path} holds no table headed Stage, DEF, Netlist")
+    table = {}
+    index = start + 3
+    while index + 2 < len(lines) and lines[index].startswith("* - "):
+        stage = lines[index][4:]
+        digests = [lines[index + 1], lines[index + 2]]
+        if not all(entry.startswith("- ") and len(entry) >= 18 for entry in digests):
+            raise SystemExit(f"FAIL: {path} line {index + 1}: stage {stage} has no two digests of 16 digits")
+        table[stage] = [entry[2:] for entry in digests]
+        index += 3
+    if not table:
+        raise SystemExit(f"FAIL: {path}: the digest table has no rows")
+    return table
+
+
 def read_table(path):
+    if str(path).endswith(".rst"):
+        return read_record(path)
     table = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split("\t")
@@ -88,6 +113,14 @@ def read_table(path):
             raise SystemExit(f"FAIL: {path} line {number} is not 'stage, DEF digest, netlist digest'")
         table[fields[0]] = fields[1:]
     return table
+
+
+def same(first, second):
+    """A record keeps the first 16 digits of a digest, and the shorter must start the longer."""
+    if first == second:
+        return True
+    shorter, longer = sorted((first, second), key=len)
+    return len(shorter) >= 16 and longer.startswith(shorter)
 
 
 def compare(args):
@@ -103,10 +136,10 @@ def compare(args):
         if any(value in ("missing", "failed") for value in a + b):
             print(f"{stage:22s} FAIL: no digest in one build")
             failed += 1
-        elif a == b:
+        elif all(same(x, y) for x, y in zip(a, b)):
             print(f"{stage:22s} same DEF and netlist")
         else:
-            parts = [name for name, x, y in (("DEF", a[0], b[0]), ("netlist", a[1], b[1])) if x != y]
+            parts = [name for name, x, y in (("DEF", a[0], b[0]), ("netlist", a[1], b[1])) if not same(x, y)]
             print(f"{stage:22s} FAIL: {' and '.join(parts)} differ")
             failed += 1
     print("FAIL" if failed else "PASS", f"{failed} of {len(set(first) | set(second))} stages differ or are missing")

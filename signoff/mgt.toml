@@ -7,6 +7,17 @@ synth = "build/flow/results/asap7/mgt/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/mgt/eco/6_final.odb"
 gds = "build/flow/results/asap7/mgt/eco/6_final.gds"
 
+# HAND-OFF VIEWS
+# The committed abstract and timing models of this revision are the ones that make
+# handoff-base writes from the signed-off database; make signoff writes them first.
+[[rebuilt]]
+committed = "views/base/mgt.lef"
+built = "build/handoff/base/mgt.lef"
+
+[[rebuilt]]
+committed = "views/base/lib/*.lib"
+built = "build/handoff/base/lib/*.lib"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"

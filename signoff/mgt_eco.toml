@@ -21,6 +21,17 @@ keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
 # under 40 ps, so the rounds change no clock tree cell.
 reason = "timing ECO of the frozen base database for the 1.0 GHz clock"
 
+# HAND-OFF VIEWS
+# The committed abstract and timing models of this revision are the ones that make
+# handoff-eco1g writes from the signed-off database; make signoff writes them first.
+[[rebuilt]]
+committed = "views/eco1g/mgt.lef"
+built = "build/handoff/eco1g/mgt.lef"
+
+[[rebuilt]]
+committed = "views/eco1g/lib/*.lib"
+built = "build/handoff/eco1g/lib/*.lib"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
