@@ -1,8 +1,3 @@
-# TIMING MODEL SWEEP
-# Times the block's ports at one corner in one mode, from the database, the
-# corner's SPEF and the mode's SDC of the hand-off, at every point of the model's
-# axes, and writes the figures that scripts/write_model.py turns into the Liberty
-# model. The derates of the SDC stay in, so every figure is the block's own timing.
 set out $::env(HANDOFF_OUT)
 set logs $::env(HANDOFF_LOGS)
 set corner $::env(HANDOFF_CORNER)
@@ -143,48 +138,55 @@ foreach port [concat $inputs $outputs] {
 }
 
 # SWEEP
-# A change of the clock transition retimes the whole block, so it is the outer
-# loop. Input transitions and output loads move apart from each other and share
-# the inner loop, each over its own axis.
-set points [expr {max([llength $transitions], [llength $loads])}]
-for {set j 0} {$j < [llength $transitions]} {incr j} {
-  set_input_transition [lindex $transitions $j] [get_ports $clock_ports]
-  for {set i 0} {$i < $points} {incr i} {
-    if {$i < [llength $transitions]} {
-      set_input_transition [lindex $transitions $i] [get_ports $data_inputs]
-    }
-    if {$i < [llength $loads]} {
-      set_load -pin_load [lindex $loads $i] [get_ports $outputs]
-    }
-    if {$i == 0} {
+# The timer reduces a net's parasitics once, with the pin loads of that moment,
+# and keeps the reduction when a load changes later, so the SPEF is read again
+# after every change of the output loads. The loads are therefore the outer loop.
+# The inputs are timed at the first load only, since no path runs from an input
+# to an output. The clock transition retimes the whole block, and the input
+# transitions move only the inputs' paths.
+for {set k 0} {$k < [llength $loads]} {incr k} {
+  set_load -pin_load [lindex $loads $k] [get_ports $outputs]
+  read_spef $out/spef/mgt_$corner.spef
+  for {set j 0} {$j < [llength $transitions]} {incr j} {
+    set_input_transition [lindex $transitions $j] [get_ports $clock_ports]
+    if {$k == 0} {
       foreach clock [all_clocks] {
         puts $tsv [join [list tree $j [get_full_name $clock] {*}[model_tree_range $clock]] \t]
       }
-    }
-    if {$i < [llength $transitions]} {
-      foreach port $inputs {
-        puts $tsv [join [list input $i $j $port {*}[model_port_figures $port input]] \t]
+      for {set i 0} {$i < [llength $transitions]} {incr i} {
+        set_input_transition [lindex $transitions $i] [get_ports $data_inputs]
+        foreach port $inputs {
+          puts $tsv [join [list input $i $j $port {*}[model_port_figures $port input]] \t]
+        }
       }
     }
-    if {$i < [llength $loads]} {
-      foreach port $outputs {
-        puts $tsv [join [list output $i $j $port {*}[model_port_figures $port output]] \t]
-      }
+    foreach port $outputs {
+      puts $tsv [join [list output $k $j $port {*}[model_port_figures $port output]] \t]
     }
   }
 }
+
 # SDC DRIVER
-# The transition at each input with the SDC's driver in front of it, which sees
-# the port's wire through its resistance. scripts/write_model.py gives each pin the
-# capacitance at which the same driver, with a lumped load, makes the same
-# transition, from the curve of flow/model_driver.tcl.
+# The transition and the slacks at each input, and the clocks' arrival at the
+# flops, with the SDC's driver in front of every input, which sees the port's wire
+# through its resistance. scripts/write_model.py gives each pin the lumped
+# capacitance at which the same driver gives the model the same slacks and
+# arrivals, from the curve of flow/model_driver.tcl.
 lassign [model_sdc_driver $commands] driver_cell driver_pin
 puts $tsv [join [list driver $driver_cell $driver_pin] \t]
 set driven [get_ports [concat $clock_ports $data_inputs]]
 set_input_transition 0 $driven
 set_driving_cell -lib_cell $driver_cell -pin $driver_pin $driven
+read_spef $out/spef/mgt_$corner.spef
 foreach port [concat $clock_ports $data_inputs] {
-  puts $tsv [join [list driven $port [get_property [get_ports $port] slew_max_rise] [get_property [get_ports $port] slew_max_fall]] \t]
+  set figures [list [get_property [get_ports $port] slew_max_rise] [get_property [get_ports $port] slew_max_fall]]
+  if {$port in $inputs} {
+    lappend figures {*}[model_port_figures $port input]
+  }
+  puts $tsv [join [list driven $port {*}$figures] \t]
+}
+foreach clock [all_clocks] {
+  puts $tsv [join [list driventree [get_full_name $clock] {*}[model_tree_range $clock]] \t]
 }
 close $tsv
 

@@ -1,20 +1,3 @@
-# MODEL CHECK, ONE TIMING RUN
-# Times the block's ports at one corner in one mode, in one of two views:
-#   netlist  the block's gate netlist as the top, with the corner's SPEF and the
-#            mode's SDC (derates, case analysis and the block's own exceptions)
-#   model    the small top mgt_check_top, one instance u_mgt of the block's
-#            Liberty models with ports of the same names, the late model read as
-#            the library of late (max) timing and the early one as that of early
-#            (min) timing, with the same clocks and context
-# The netlist is its own top because a SPEF read below a hierarchical instance
-# leaves the nets of the block's ports without parasitics, since their drivers or
-# loads are the top's ports.
-# at every check point: each pair of input transition and load of CHECK_POINTS,
-# crossed with each clock transition of CHECK_CLOCK_TRANSITIONS, and the SDC's own
-# context, a BUFx2_ASAP7_75t_L driver on every input and the SDC's loads. It
-# writes the slacks, delays and transitions at the top's ports, which
-# scripts/model_check.py compares between the two views, and in the netlist view
-# the slack of the block's own bound on each reset's wire.
 set view $::env(CHECK_VIEW)
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
@@ -39,12 +22,25 @@ foreach group {AO INVBUF OA SEQ SIMPLE} {
 foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_256x256} {
   read_liberty $libraries/$sram.lib
 }
+
+# The timer of the sweep and of the sign-off, OpenROAD's, with the platform's
+# LEF for the cells and the abstract for the models. The netlist is its own top. A
+# SPEF read below a hierarchical instance leaves the nets of the block's ports
+# without parasitics, because their drivers or loads are the top's ports. The
+# models sit in a top of one instance with the same ports.
+set lefs $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $lefs/asap7_tech_1x_201209.lef
 if {$view eq "netlist"} {
+  foreach lef [list asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+      fakeram_256x128.lef fakeram_256x64.lef fakeram7_256x256.lef] {
+    read_lef $lefs/$lef
+  }
   read_verilog $views/netlist/mgt.v
   link_design mgt
   read_spef $views/spef/mgt_$corner.spef
   model_check_annotation $corner
 } elseif {$view eq "model"} {
+  read_lef $views/mgt.lef
   read_liberty -max $model
   read_liberty -min $model_early
   read_verilog $top
@@ -154,17 +150,23 @@ if {$view eq "netlist"} {
 }
 
 # POINTS
+# The timer reduces a net's parasitics once, with the pin loads of that moment,
+# and keeps the reduction when a load changes later. The netlist view therefore
+# reads the SPEF again after every change of the loads, and the contexts go by
+# load.
 set contexts {}
-foreach clock_transition $clock_transitions {
-  foreach point $points {
-    lassign $point transition load
+foreach point $points {
+  lassign $point transition load
+  foreach clock_transition $clock_transitions {
     lappend contexts [list $transition $clock_transition $load]
   }
 }
 lappend contexts {driver driver sdc}
 lassign [model_sdc_driver $commands] driver_cell driver_pin
+set loaded ""
+set reread 1
 proc apply_context {entry} {
-  global clock_ports data_inputs outputs sdc_loads mode driver_cell driver_pin
+  global clock_ports data_inputs outputs sdc_loads mode driver_cell driver_pin view views corner loaded reread
   lassign $entry transition clock_transition load
   set driven [get_ports [concat [dict keys $clock_ports] $data_inputs]]
   if {$transition eq "driver"} {
@@ -180,6 +182,10 @@ proc apply_context {entry} {
     set_input_transition $transition [get_ports $data_inputs]
     set_input_transition $clock_transition [get_ports [dict keys $clock_ports]]
     set_load -pin_load $load [get_ports $outputs]
+  }
+  if {$view eq "netlist" && $reread && $load ne $loaded} {
+    read_spef $views/spef/mgt_$corner.spef
+    set loaded $load
   }
 }
 set index 0
@@ -220,6 +226,8 @@ if {$view eq "netlist"} {
   puts $file [join [model_context_commands $commands 0 1] \n]
   close $file
   read_sdc $bounds
+  # the bounds run from the inputs, which the output loads leave alone
+  set reread 0
   set index 0
   foreach entry $contexts {
     apply_context $entry

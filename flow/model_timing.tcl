@@ -1,8 +1,3 @@
-# BOUNDARY TIMING
-# Procedures of the timing model's sweep (flow/handoff_model.tcl) and of the model
-# check (flow/model_check.tcl). Both read a mode's SDC as write_sdc gives it in the
-# hand-off, and time the block's ports in OpenSTA.
-
 # The SDC's commands, one element each, with continued lines joined and every run
 # of white space made one space.
 proc model_sdc_commands {path} {
@@ -137,7 +132,7 @@ proc model_port_net {port} {
   with_output_to_variable report [list report_net -digits 5 $port]
   if {![regexp {Total capacitance: ([0-9.e+]+)(?:-([0-9.e+]+))?} $report -> low high]
       || ![regexp {Number of loads: (\d+)} $report -> loads]
-      || ![regexp -line "^ [string map {[ \\[ ] \\]} $port] (input|output) port( \\(\[^)\]*\\))?$" $report]} {
+      || ![regexp -line "^ [string map {[ \\[ ] \\]} $port] (input|output) port( pin \\S+)?( \\(\[^)\]*\\))?$" $report]} {
     error "model_port_net: report_net gives no capacitance or loads of the net of port $port"
   }
   return [list [expr {$high eq "" ? $low : $high}] $loads]

@@ -45,8 +45,8 @@ def lef_pins(path):
 
 def table_at(templates, table, transition_index, load):
     """A delay table's value at one clock transition of its axis and one load."""
-    template, rows = table
-    loads = templates[template][1]
+    template, rows, indexes = table
+    loads = (indexes or templates[template])[1]
     return interpolate(loads, rows[transition_index], load)
 
 

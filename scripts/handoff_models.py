@@ -60,7 +60,7 @@ def models(args):
     sessions = []
     for corner in CORNERS:
         sessions.append((f"driver {corner}",
-                         ["sta", "-threads", "1", "-no_init", "-no_splash", "-exit", "flow/model_driver.tcl"],
+                         ["openroad", "-threads", "1", "-no_init", "-no_splash", "-exit", "flow/model_driver.tcl"],
                          dict(environment, HANDOFF_CORNER=corner, MODEL_DRIVER_STEP=args.driver_step,
                               MODEL_DRIVER_TOP=args.driver_top),
                          os.path.join(logs, f"driver_{corner}.log")))
@@ -109,7 +109,7 @@ def check(args):
             for view in ("netlist", "model"):
                 stem = os.path.join(work, f"{mode}_{corner}_{view}")
                 sessions.append((f"check {mode} {corner} {view}",
-                                 ["sta", "-threads", str(args.threads), "-no_init", "-no_splash", "-exit",
+                                 ["openroad", "-threads", str(args.threads), "-no_init", "-no_splash", "-exit",
                                   "flow/model_check.tcl"],
                                  dict(CHECK_VIEW=view, CHECK_CORNER=corner, CHECK_MODE=mode, CHECK_VIEWS=views,
                                       CHECK_MODEL=os.path.join(views, "lib", f"mgt_{mode}_{corner}_late.lib"),

@@ -124,7 +124,9 @@ def model_view(path):
                 tables = {}
                 for table in kid[3]:
                     values = [numbers(row) for row in table[2]["values"][0]]
-                    tables[table[0]] = (table[1][0], values)
+                    # a table's own index overrides its template's
+                    indexes = [numbers(table[2][key][0][0]) for key in ("index_1", "index_2") if key in table[2]]
+                    tables[table[0]] = (table[1][0], values, indexes)
                 arcs.append(dict(related=kid[2].get("related_pin", [""])[0],
                                  type=kid[2]["timing_type"][0],
                                  min_delay="min_delay_flag" in kid[2],
@@ -285,7 +287,8 @@ def compare(args):
             continue
         early_table = arcs["min_clock_tree_path"]["tables"]["cell_rise"][1][0]
         late_table = arcs["max_clock_tree_path"]["tables"]["cell_rise"][1][0]
-        tree = templates[arcs["min_clock_tree_path"]["tables"]["cell_rise"][0]][0]
+        tree = (arcs["min_clock_tree_path"]["tables"]["cell_rise"][2]
+                or templates[arcs["min_clock_tree_path"]["tables"]["cell_rise"][0]])[0]
         early_model = m[2] + interpolate(tree, early_table, m[4])
         late_model = m[3] + interpolate(tree, late_table, m[5])
         add(early_model - n[0], n[0] - n[2], f"{port} earliest flop clock arrival ({point(c)})")

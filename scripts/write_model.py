@@ -3,18 +3,21 @@
 
 The figures come from flow/handoff_model.tcl, which times the block's ports from
 the database, the corner's SPEF and the mode's SDC of the hand-off, with the
-SDC's derates, over the model's axes. This script only turns them into tables:
+SDC's derates, over the model's axes. This script turns them into tables:
 
 - an input of a clock gets setup_rising and hold_rising checks on that clock's
   pin, indexed by its own transition and the clock pin's transition;
-- an output of a clock gets two rising_edge arcs from that clock's pin, indexed
-  by the clock pin's transition and the output load: one with the late (setup)
-  delays and transitions, and one with the early (hold) ones, marked with
-  min_delay_flag;
+- an output of a clock gets a rising_edge arc from that clock's pin, indexed by
+  the clock pin's transition and the output load, with the late (setup) delays
+  and transitions in the late model and the early (hold) ones in the early
+  model;
 - a clock pin gets its min_clock_tree_path and max_clock_tree_path, the earliest
   early and the latest late arrival at the clock pins of its flops;
-- a reset (an input delay of no clock in the SDC) and a constant of the mode get
-  no arc;
+- a reset (an input delay of no clock in the SDC), a constant of the mode and an
+  input that drives nothing get no arc;
+- an input's capacitance is the lumped load at which the SDC's driver, through
+  the curve of flow/model_driver.tcl, gives the model the slacks (or, for a
+  clock, the arrivals at the flops) that the block gives with that driver;
 - VDD and VSS are supply pins, and every signal pin names them.
 """
 import argparse
@@ -38,7 +41,7 @@ def number(text):
 
 def read_figures(path):
     axes, periods, pins, trees = {}, {}, {}, {}
-    inputs, outputs, driven = {}, {}, {}
+    inputs, outputs, driven, driven_trees = {}, {}, {}, {}
     area = driver = None
     with open(path) as file:
         for line_number, line in enumerate(file, 1):
@@ -67,7 +70,11 @@ def read_figures(path):
                 elif kind == "driver":
                     driver = f"{fields[1]}/{fields[2]}"
                 elif kind == "driven":
-                    driven[fields[1]] = (number(fields[2]), number(fields[3]))
+                    if len(fields) not in (4, 8):
+                        raise ValueError
+                    driven[fields[1]] = [float(value) for value in fields[2:]]
+                elif kind == "driventree":
+                    driven_trees[fields[1]] = (number(fields[2]), number(fields[3]))
                 else:
                     fail(f"{path}:{line_number}: a line that this script cannot read: {line.strip()}")
             except (IndexError, ValueError):
@@ -77,31 +84,45 @@ def read_figures(path):
             fail(f"{path} gives no {name} axis")
     if area is None or not pins or driver is None:
         fail(f"{path} gives no area, no pins or no driver")
-    return axes, area, periods, pins, trees, inputs, outputs, driver, driven
+    return dict(axes=axes, area=area, periods=periods, pins=pins, trees=trees, inputs=inputs, outputs=outputs,
+                driver=driver, driven=driven, driven_trees=driven_trees)
+
+
+CURVE = ("load", "slew_rise", "slew_fall", "late_rise", "late_fall", "early_rise", "early_fall",
+         "slew_min_rise", "slew_min_fall")
 
 
 def read_curve(path):
-    """The driver's rise and fall transitions over a grid of lumped loads."""
+    """The driver into lumped loads: the load, its transitions and its delays, late and early."""
     curve = []
     with open(path) as file:
         for line_number, line in enumerate(file, 1):
             fields = line.split()
-            if len(fields) != 4 or fields[0] != "curve":
+            if len(fields) != len(CURVE) + 1 or fields[0] != "curve":
                 fail(f"{path}:{line_number}: a line that this script cannot read: {line.strip()}")
-            curve.append(tuple(number(value) for value in fields[1:]))
-    if len(curve) < 2 or any(b[i] <= a[i] for a, b in zip(curve, curve[1:]) for i in range(3)):
-        fail(f"{path}: the driver's transitions do not rise with the load")
+            curve.append(dict(zip(CURVE, (number(value) for value in fields[1:]))))
+    if len(curve) < 2 or any(b["load"] <= a["load"] or b["slew_rise"] <= a["slew_rise"]
+                             or b["late_rise"] < a["late_rise"] for a, b in zip(curve, curve[1:])):
+        fail(f"{path}: the driver's transitions and delays do not rise with the load")
     return curve
 
 
-def lumped(curve, column, slew):
-    """The lumped load at which the driver makes this transition."""
-    if slew <= curve[0][column]:
-        return curve[0][0]
-    for a, b in zip(curve, curve[1:]):
-        if slew <= b[column]:
-            return a[0] + (b[0] - a[0]) * (slew - a[column]) / (b[column] - a[column])
-    fail(f"a transition of {slew:.1f} ps lies beyond the driver curve's {curve[-1][column]:.1f} ps")
+def interpolate(axis, values, x):
+    """Linear between the points of an axis and beyond its ends."""
+    i = 0
+    while i < len(axis) - 2 and x > axis[i + 1]:
+        i += 1
+    return values[i] + (values[i + 1] - values[i]) * (x - axis[i]) / (axis[i + 1] - axis[i])
+
+
+def bilinear(axis, grid, x, y):
+    """grid[i][j] over axis by axis, at data transition x and clock transition y."""
+    return interpolate(axis, [interpolate(axis, line, y) for line in grid], x)
+
+
+def balance(curve, optimism):
+    """The curve point at which the larger of the two optimisms is least."""
+    return min(curve, key=lambda point: (max(optimism(point)), point["load"]))
 
 
 def corner_library(path):
@@ -124,7 +145,7 @@ def corner_library(path):
 
 
 def row(values):
-    return '"' + ", ".join(f"{value:.3f}" for value in values) + '"'
+    return '"' + ", ".join(f"{value:.2f}" for value in values) + '"'
 
 
 def table(name, template, rows, indent):
@@ -151,7 +172,9 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    axes, area, periods, pins, trees, inputs, outputs, driver, driven = read_figures(args.figures)
+    figures = read_figures(args.figures)
+    axes, area, periods, pins, trees = (figures[key] for key in ("axes", "area", "periods", "pins", "trees"))
+    inputs, outputs, driven = figures["inputs"], figures["outputs"], figures["driven"]
     curve = read_curve(args.driver_curve)
     conditions = corner_library(args.library)
     transitions, loads = axes["transition"], axes["load"]
@@ -238,6 +261,46 @@ def main():
     unread = []
     untimed = []
 
+    # CLOCK PINS
+    # The load at which the driver's lumped delay and transition, with the clock
+    # tree path, give the flops' earliest and latest arrival that the block gives.
+    clock_points = {}
+    for name, pin in pins.items():
+        if pin["role"] != "clock":
+            continue
+        clock = pin["clock"]
+        if clock not in figures["driven_trees"]:
+            fail(f"no arrival of {clock} at the flops with the SDC's driver")
+        early_net, late_net = figures["driven_trees"][clock]
+        early_tree = [trees[(clock, j)][0] for j in range(nt)]
+        late_tree = [trees[(clock, j)][1] for j in range(nt)]
+        clock_points[clock] = balance(curve, lambda p: (
+            p["early_rise"] + interpolate(transitions, early_tree, p["slew_min_rise"]) - early_net,
+            late_net - p["late_rise"] - interpolate(transitions, late_tree, p["slew_rise"])))
+
+    def input_load(name, edge):
+        """The load at which the model's slacks with the SDC's driver are the block's."""
+        pin = pins[name]
+        clock_point = clock_points[pin["clock"]]
+        setup = [[inputs[(name, i, j)][edge] for j in range(nt)] for i in range(nt)]
+        hold = [[inputs[(name, i, j)][2 + edge] for j in range(nt)] for i in range(nt)]
+        setup_net, hold_net = driven[name][2 + edge], driven[name][4 + edge]
+        side = ("rise", "fall")[edge]
+
+        def optimism(point):
+            found = [-math.inf, -math.inf]
+            if math.isfinite(setup_net) and math.isfinite(setup[0][0]):
+                found[0] = (bilinear(transitions, setup, point[f"slew_{side}"], clock_point["slew_min_rise"])
+                            - point[f"late_{side}"] + clock_point["early_rise"] - setup_net)
+            if math.isfinite(hold_net) and math.isfinite(hold[0][0]):
+                found[1] = (bilinear(transitions, hold, point[f"slew_min_{side}"], clock_point["slew_rise"])
+                            + point[f"early_{side}"] - clock_point["late_rise"] - hold_net)
+            return found
+
+        if all(math.isinf(value) for value in optimism(curve[0])):
+            return pin["capacitance"]
+        return balance(curve, optimism)["load"]
+
     def pin_lines(name, indent):
         pin = pins[name]
         pad = " " * indent
@@ -247,10 +310,14 @@ def main():
                f"{pad}  related_ground_pin : VSS;",
                ]
         if pin["direction"] == "input":
-            # the load that the SDC's driver sees through the port's wire
-            if name not in driven:
-                fail(f"no transition of {name} with the SDC's driver")
-            rise, fall = (lumped(curve, column, slew) for column, slew in zip((1, 2), driven[name]))
+            if pin["role"] == "clock":
+                rise = fall = clock_points[pin["clock"]]["load"]
+            elif pin["role"] == "data":
+                if name not in driven or len(driven[name]) != 6:
+                    fail(f"no slacks of {name} with the SDC's driver")
+                rise, fall = input_load(name, 0), input_load(name, 1)
+            else:
+                rise = fall = pin["capacitance"]
             out += [f"{pad}  capacitance : {max(rise, fall):.4f};",
                     f"{pad}  rise_capacitance : {rise:.4f};",
                     f"{pad}  fall_capacitance : {fall:.4f};",
@@ -314,7 +381,7 @@ def main():
                     if (name, k, j) not in outputs:
                         fail(f"no figures of {name} at point {k}, {j}")
                     grid[(j, k)] = outputs[(name, k, j)]
-            timed = [all(math.isfinite(v) for v in figures[:4]) for figures in grid.values()]
+            timed = [all(math.isfinite(v) for v in values[:4]) for values in grid.values()]
             if not any(timed):
                 # the block's own timing reaches the output from no register of the clock
                 untimed.append(name)
@@ -326,16 +393,18 @@ def main():
                 out += [f"{pad}  timing () {{",
                         f'{pad}    related_pin : "{pin["clock"]}";',
                         f"{pad}    timing_type : rising_edge;"]
+                tables = []
                 for edge, column in (("cell_rise", 0), ("cell_fall", 1)):
                     if late:
                         values = [[period - grid[(j, k)][column] for k in range(nl)] for j in range(nt)]
                     else:
                         values = [[grid[(j, k)][column + 2] for k in range(nl)] for j in range(nt)]
-                    out += table(edge, "mgt_delay", values, indent + 4)
+                    tables.append((edge, values))
                 for edge, column in (("rise_transition", 4), ("fall_transition", 5)):
                     if not late:
                         column += 2
-                    values = [[grid[(j, k)][column] for k in range(nl)] for j in range(nt)]
+                    tables.append((edge, [[grid[(j, k)][column] for k in range(nl)] for j in range(nt)]))
+                for edge, values in tables:
                     out += table(edge, "mgt_delay", values, indent + 4)
                 out.append(f"{pad}  }}")
             counts["output"] += 1

@@ -28,15 +28,18 @@ def figures(scale):
             slew = scale * (10 + 3 * load)
             lines.append(f"output\t{k}\t{j}\ty[0]\t{PERIOD - late}\t{PERIOD - late - 5}\t{early}\t{early + 4}"
                          f"\t{slew}\t{slew + 1}\t{slew - 1}\t{slew}")
-    lines += ["driver\tBUFx2_ASAP7_75t_L\tY", "driven\tclk\t20.0\t18.0", "driven\ta\t12.0\t11.0",
-              "driven\tr\t10.0\t9.0", "driven\ts\t10.0\t9.0"]
+    lines += ["driver\tBUFx2_ASAP7_75t_L\tY", "driven\tclk\t20.0\t18.0",
+              f"driven\ta\t12.0\t11.0\t{PERIOD - 44}\t{PERIOD - 47}\t-28\t-30",
+              "driven\tr\t10.0\t9.0", "driven\ts\t10.0\t9.0", f"driventree\tclk\t{scale * 102}\t{scale * 156}"]
     return "\n".join(lines) + "\n"
 
 
 def write_models(folder, corner):
     folder.mkdir(exist_ok=True)
     (folder / f"figures_{corner}.tsv").write_text(figures(CORNER_SCALE[corner]))
-    (folder / "curve.tsv").write_text("".join(f"curve\t{load / 10}\t{5 + load}\t{4 + load}\n" for load in range(400)))
+    (folder / "curve.tsv").write_text("".join(
+        f"curve\t{load / 10}\t{5 + load}\t{4 + load}\t{load / 20}\t{load / 25}\t{load / 21}\t{load / 26}"
+        f"\t{5 + load}\t{4 + load}\n" for load in range(400)))
     (folder / "library.lib").write_text("library (x) {\n" + "".join(
         f"  {key} : {value};\n" for key, value in (
             ("nom_process", 1), ("nom_temperature", 25), ("nom_voltage", 0.7),
