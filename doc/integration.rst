@@ -343,12 +343,14 @@ Each revision's views are written by one make target into a folder of their own.
      - Both
 
 ``HANDOFF_DIR`` moves the folders and ``HANDOFF_THREADS`` sets the threads of
-each session (``FLOW_THREADS`` by default). With the default databases the
-targets first build the revision (``make eco`` or ``make eco1g``). A database
-given with ``HANDOFF_BASE_DATABASE`` or ``ECO1G_DATABASE`` is only read, and a
-missing one, or one without its GDS, fails the target. The views are written to
-``<revision>.partial`` and replace the revision's folder only once every view is
-written and checked, and the session logs go to ``logs/<revision>``.
+each OpenROAD session (``FLOW_THREADS`` by default). With the default databases
+the targets first build the revision (``make eco`` or ``make eco1g``). A
+database given with ``HANDOFF_BASE_DATABASE`` or ``ECO1G_DATABASE`` is only
+read, and a missing one, or one without its GDS, fails the target. The views are
+written to ``<revision>.partial`` and replace the revision's folder only once
+every view is written, checked and has passed the model check, and the session
+logs go to ``logs/<revision>``. ``make signoff`` writes both revisions' views
+before their sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -365,128 +367,214 @@ written and checked, and the session logs go to ``logs/<revision>``.
      - Every cell with its supply connections, for LVS
    * - ``spef/mgt_slow.spef``, ``mgt_typical.spef``, ``mgt_fast.spef``
      - Parasitics extracted with the platform's rules
-   * - ``lib/mgt_slow.lib``, ``mgt_typical.lib``, ``mgt_fast.lib``
-     - Timing models at SS, TT and FF, functional mode
+   * - ``lib/mgt_<mode>_<corner>_late.lib``
+     - Timing model of the late (max) timing, for each mode (``func``,
+       ``shift``) and corner (``slow``, ``typical``, ``fast`` for SS, TT, FF)
+   * - ``lib/mgt_<mode>_<corner>_early.lib``
+     - Timing model of the early (min) timing, likewise
    * - ``constraints/func.sdc``, ``constraints/shift.sdc``
      - The SDC of each mode with the revision's period, as OpenROAD writes it
 
-Each step runs in an OpenROAD session of its own (``flow/handoff_*.tcl``):
+The abstract and the twelve timing models of each revision are also committed,
+in ``views/base`` and ``views/eco1g``. Each names its generator in its first
+lines, and the sign-off of each revision compares them with the ones that
+``make signoff`` has just written from the signed-off database (the check
+``rebuilt``). The GDS, netlists and SPEF are not committed.
 
-- The extraction reads the database and writes the SPEF, and never writes the
-  database back, since the extractor rewrites the wires that it reads.
-- The abstract is written with ``write_abstract_lef -bloat_occupied_layers``,
-  and the netlists with ``write_verilog``.
+Each step runs in a session of its own:
+
+- The extraction (``flow/handoff_extract.tcl``) reads the database and writes
+  the SPEF, and never writes the database back, since the extractor rewrites
+  the wires that it reads.
+- The abstract is written with ``write_abstract_lef -bloat_occupied_layers``
+  (``flow/handoff_lef.tcl``), and the netlists with ``write_verilog``.
 - Each mode's SDC is read with the three corners and their SPEF loaded,
   because the port delays refer to the register nearest the mean clock arrival
   at every corner. The 1.0 GHz revision sets ``clk_period`` to 1000.0
   before the functional SDC is read.
-- Each Liberty model is written with ``write_timing_model`` in a session that
-  loads one corner's libraries and reads the SPEF for that corner. The
-  functional SDC of the revision is read without its ``set_driving_cell`` lines,
-  because a driver's delay would otherwise enter every arc from an input, and
-  through the ``clk`` pin every clock-to-output arc.
+- The timing models come from the project's own sweep of the block's timing
+  (next section), at most three OpenROAD or OpenSTA sessions at once
+  (``MODEL_JOBS``), on two threads each (``MODEL_THREADS``).
+- ``scripts/handoff_check.py`` checks the views, and the model check
+  (``make model-check``, below) compares the models with the netlist.
 
-The target fails where a session fails or a check finds a fault:
+Timing models
+-------------
 
-- the rules hold more than one RC model, or the SPEF has no nets;
-- a terminal of the block has no pin shape in the abstract, or the abstract has
-  no power or no ground pin;
-- the core clock's period is not the revision's;
-- a net with loads has no parasitics or only some, or an input port still has a
-  slew;
-- a view is missing or empty, the models' signal pins differ from the
-  abstract's, the three models differ in their arcs, an output has no
-  clock-to-output arc, or a clock-to-output delay at 5 fF does not fall from SS
-  to TT to FF.
-
-Every check but two was seen to fail on a bad input:
-
-- a missing database, and a database without its GDS;
-- an unrouted database, from which the extraction wrote no SPEF;
-- a synthesized database, whose pins have no shapes yet, a database with the
-  shapes of one pin removed, and one whose VDD terminal was marked as a signal;
-- a rules file with two models;
-- an older functional SDC that sets ``clk_period`` itself, with which the session
-  kept 1041.7 ps;
-- a SPEF with one loaded net taken out, and one with a load of a net taken out;
-- an SDC whose ``set_driving_cell`` lines were indented past the filter;
-- a missing fast model, a fast model that was a copy of the slow one, one with
-  a table on two lines, one with its cell renamed and one with a setup table
-  taken out, an abstract with a pin renamed, and models whose clock arc of
-  ``res_valid`` was made a falling-edge arc.
-
-The two that were not seen to fail guard the format of the parasitic annotation
-report.
-
-``make handoff-base`` on build C's base database, with 8 threads while the
-same build's second 1.0 GHz round ran beside it (before its route), took 4 min 9 s.
-Its steps took these times.
+The models say what the block's own timing says at its pins. They are written
+by ``scripts/write_model.py`` from a sweep in OpenROAD
+(``flow/handoff_model.tcl``) that loads one corner's libraries, the database,
+that corner's SPEF and the mode's SDC of the hand-off. The SDC keeps its clocks,
+case analysis, exceptions and derates (5% early and late on cells and wires, 10%
+on the SRAM delays), and loses its port delays, drivers, loads and clock
+uncertainty, which are the chip's. Every port of a clock gets a delay of 0 on
+that clock, so that a slack at a pin is the block's own requirement or delay.
+No part of the models comes from ``write_timing_model``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
-     - Time (s)
-   * - Extraction
-     - 24
-   * - Abstract
-     - 6
-   * - Netlists
-     - 3
-   * - SDC, functional mode
-     - 67
-   * - SDC, shift mode
-     - 69
-   * - Liberty at SS, TT and FF
-     - 24, 22 and 25
+   * - Pins
+     - Arcs
+     - Tables
+   * - Inputs of a clock
+     - ``setup_rising`` and ``hold_rising`` on the clock's pin
+     - Data pin transition by clock pin transition
+   * - Outputs of a clock
+     - ``rising_edge`` from the clock's pin
+     - Clock pin transition by output load, delay and transition
+   * - ``clk``, ``apb_clk``
+     - ``min_clock_tree_path``, ``max_clock_tree_path``
+     - Clock pin transition
+   * - ``rst_n``, ``apb_rst_n``, ``scan_en``, ``test_mode``, unread inputs
+     - None
+     -
 
-The models of the base database give these clock-to-output delays at 5 fF, over
-every output of each clock.
+The transition axis is 2, 5, 10, 20, 40, 80, 160 and 320 ps, and the load axis
+1, 2.5, 5, 10, 20 and 40 fF. The SDC's ``BUFx2_ASAP7_75t_L`` driver makes 3.2
+to 172.7 ps at the pins of the base revision over the three corners (3.2 ps at
+FF on the shortest wire, 172.7 ps at SS on the longest), and its loads are 5 and 10 fF, so
+both lie inside the axes with room on both sides. Every input has
+``max_transition`` at 320 ps and every output ``max_capacitance`` at 40 fF.
+
+- A Liberty arc holds one delay table. The late model holds the late delays and
+  transitions of the clock-to-output arcs, which setup at the neighbour needs,
+  and the early model the early ones, which hold needs. The checks and the
+  clock tree paths are the same in both. The chip reads the late model as the
+  library of max timing and the early one as that of min timing (in OpenSTA,
+  ``read_liberty -max`` and ``read_liberty -min``). Two arcs between the same
+  pins in one file do not serve, because OpenSTA keeps only the first.
+- The checks and delays carry the derates. The chip must not derate the
+  model's arcs again.
+- An input pin's capacitance is the lumped load at which the SDC's driver
+  makes the same transition at the pin as it makes through the pin's wire in
+  the block, for a rise and a fall (``rise_capacitance``,
+  ``fall_capacitance``). A stronger driver sees more of the wire. An output
+  pin has no capacitance, because the block's wire to the pin is in the delay
+  tables.
+- The clock tree paths are the earliest early and the latest late arrival of
+  the clock's rising edge at the block's flops. The SRAM clock pins lead the
+  flops on purpose and are not in the range. The chip should balance ``clk``
+  to the mean register arrival of the table in Clocks.
+- VDD and VSS are the primary power and ground pins, with VDD at the corner's
+  nominal voltage, and every signal pin names them.
+- In shift mode the block's own timing reaches 18 of the scan outputs from no
+  register, and 15 scan inputs reach no register, and their pins have no arcs
+  in the shift models (Limits of the views).
+
+The resets carry no check. What the chip must give them:
+
+- ``rst_n`` and ``apb_rst_n`` may assert and release at any time with respect to
+  their clocks, because each is sampled by a two-flop synchronizer of its own
+  clock. Each must stay low for the time given in Resets, with its clock
+  running.
+- The transition at each reset pin must stay within the axis (320 ps), so that
+  the block's own bound on the wire to its synchronizer, one cycle of the
+  reset's clock, holds. The model check times that bound at every check point.
+  On the base revision the worst slack of the bound was 904.2 ps (``rst_n``, SS,
+  functional mode) and 7,960.3 ps (``apb_rst_n``).
+- In shift mode the tester holds both resets inactive while the chains shift
+  and changes them only between shifts. The bound is then one tester period.
+- ``scan_en`` and ``test_mode`` are held at 0 in functional mode and at 1 in
+  shift, and have no arcs in either.
+
+Model check
+-----------
+
+``make model-check`` (and every ``make handoff``) times the block's ports twice
+at each corner in each mode, for each revision, in OpenSTA
+(``flow/model_check.tcl``): once with the gate netlist and the corner's SPEF as
+the top, and once with a small top that holds one instance of the models with
+the same ports. Both runs have the same clocks at the pins and the same context,
+which is the mode's SDC without its port delays, drivers, loads and clock
+uncertainty, and a delay of 0 at every port of a clock. The netlist run keeps the
+SDC's derates. The model run sets the derate of the model's cell to 1, because
+the models carry them.
+
+The check points lie between the axes' points: input transitions and output
+loads of 3 ps and 1.6 fF, 28 ps and 7 fF, 113 ps and 14 fF, and 226 ps and
+28 fF, each with clock transitions of 3, 28 and 113 ps, and then the SDC's own
+context, the ``BUFx2_ASAP7_75t_L`` driver on every input and the SDC's loads.
+At each point ``scripts/model_check.py`` compares every input's setup and hold
+slack for a rise and a fall, every output's late and early clock-to-output
+delay and late transition, and each clock's earliest and latest arrival at the
+flops, taken in the model run as the arrival at the model's clock pin and its
+clock tree path. It fails where the model is more optimistic than the netlist by
+more than 2 ps or 1% of the arc's value, whichever is larger, where a reset
+carries an arc, where the SDC driver's transitions do not lie inside the axis,
+or where the block's own bound on a reset wire fails.
+
+On the base revision's final database of build E (a clean checkout of commit
+cbdb85e, whose stage inputs are those of the commit that carries the models;
+``runs/models_first.rst``), ``make handoff-base`` wrote the views and the check
+passed at every corner in both modes:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - ``clk`` (ps)
-     - ``apb_clk`` (ps)
-   * - SS
-     - 551.8 to 879.4
-     - 159.2 to 185.0
-   * - TT
-     - 419.8 to 651.5
-     - 113.9 to 131.2
-   * - FF
-     - 345.4 to 543.4
-     - 87.8 to 100.2
+   * - Mode, corner
+     - Largest optimism (ps)
+     - Largest pessimism (ps)
+   * - ``func``, SS
+     - 1.35, ``scan_in[17]`` hold rise, SDC driver
+     - 2.04, ``apb_prdata[16]`` rise transition, 28 fF
+   * - ``func``, TT
+     - 1.04, ``res_mask[31]`` fall early delay, 28 fF
+     - 1.96, ``res_mask[31]`` rise transition, 28 fF
+   * - ``func``, FF
+     - 1.00, ``res_mask[31]`` fall early delay, 28 fF
+     - 1.92, ``res_mask[31]`` rise transition, 28 fF
+   * - ``shift``, SS
+     - 1.32, ``scan_out[17]`` fall transition, 28 fF
+     - 2.04, ``apb_prdata[16]`` rise transition, 28 fF
+   * - ``shift``, TT
+     - 1.04, ``res_mask[31]`` fall early delay, 28 fF
+     - 1.96, ``res_mask[31]`` rise transition, 28 fF
+   * - ``shift``, FF
+     - 1.00, ``res_mask[31]`` fall early delay, 28 fF
+     - 1.92, ``res_mask[31]`` rise transition, 28 fF
 
-The 1.0 GHz revision's models give 547.4 to 879.7 ps (``clk``) and 159.1 to
-184.9 ps (``apb_clk``) at SS, 417.0 to 651.7 and 113.8 to 131.2 ps at TT, and
-343.2 to 543.4 and 87.8 to 100.2 ps at FF. ``make handoff-eco1g`` took 3 min
-49 s beside the revision's sign-off.
+Each comparison holds 29,640 figures in functional mode and 27,456 in shift
+mode, at 13 contexts. The 18 scan outputs that the block's shift timing does
+not reach are left out of the shift comparison, in both runs.
+
+@@ECO1G@@
+
+``make handoff-base`` took 30 min on build E's base database, beside the
+1.0 GHz revision's first round: extraction, abstract, netlists and SDC 6 min,
+the six sweeps and three driver curves 18 min (each sweep 475 to 498 s, three
+at once), and the check 6.5 min.
 
 Limits of the views
 -------------------
 
 - The SRAM views are typical only, so every model carries the same SRAM timing
   at SS, TT and FF, and the figures that rest on the SRAMs are estimates. The
-  block's constraints cover them with a 10% derate, which the models leave out
-  (next item).
-- ``write_timing_model`` leaves out the SDC's derates. On the second route's
-  database the SS model came out the same with and without them, so the chip must apply its
-  own margin to the block's arcs.
-- The models are written per corner, each from that corner's libraries alone.
-  They start at the pins with an ideal input transition, and their setup and
-  hold checks do not depend on the transition. In an FF model of the second
-  route's database made with the drivers left in, every clock-to-output arc was 5.9 to
-  7.2 ps longer, and the setup and hold checks moved by up to 19 ps.
-- The models hold the functional mode only. Scan shift is timed with the shift
-  SDC, the netlist and the SPEF.
-- The reset pins carry the setup check of their synchronizer's first flop, which
-  an asynchronous reset need not meet.
-- VDD and VSS appear in the models as input pins without arcs, not as supply
-  pins.
+  models carry the block's 10% derate on them.
 - The platform's extraction rules hold one RC model, so the three SPEF files hold
   the same parasitics, and the corners differ only in their cell libraries.
+- The models hold the block's timing only within their axes (2 to 320 ps, 1 to
+  40 fF). Outside them a timer extrapolates the tables.
+- An input's capacitance is fitted to the SDC's ``BUFx2_ASAP7_75t_L`` driver.
+  On the inputs with long wires it lies below the net's total capacitance
+  (18.5 and 16.8 fF, for a rise and a fall, against 25.4 fF on ``scan_in[9]``
+  of the base revision at SS), because the driver sees the wire through its
+  resistance. A much stronger
+  driver sees more of the wire than the model gives.
+- The timer that the sign-off uses reduces a net's parasitics once, with the
+  pin loads of that moment, and keeps that reduction when a load changes later.
+  The sweep and the model check read the SPEF again after every change of the
+  output loads for that reason. A timer at the chip level that behaves alike
+  times the block's outputs as they were first loaded.
+- In shift mode the block's own timing does not reach the flops behind the
+  clock gates: with the gates' test enable held at 1, OpenROAD's timer disables
+  the gates' unconditional clock arc by the constant and keeps only the
+  falling-edge arc, so those flops see no rising clock. The shift models
+  therefore leave 18 scan outputs without a clock-to-output arc and 15 scan
+  inputs without checks, as the block's shift timing does. With the sign-off's
+  own shift SDC, 2,072 of the 7,763 ``clk`` registers see no rising clock. The scan shift
+  simulation (Scan) covers these chains; their timing in shift is not
+  signed off.
 - The port delays of the mode SDCs refer to register clock pins inside the block,
   so these SDCs apply only together with the block's own netlist.
 - The shift SDC bounds the clock crossings by 1041.7 ps in both revisions.

@@ -38,7 +38,7 @@ handoff_session = cd $(FLOW_PROJECT) && \
 # early one (min timing), written by scripts/write_model.py from a sweep of the
 # block's own timing (flow/handoff_model.tcl). The axes cover the SDC's
 # BUFx2_ASAP7_75t_L driver, whose transitions at the pins run from about 3 to
-# 275 ps over the corners, and its 5 and 10 fF loads, with room on both sides.
+# 175 ps over the corners, and its 5 and 10 fF loads, with room on both sides.
 MODEL_TRANSITIONS = 2 5 10 20 40 80 160 320
 MODEL_LOADS = 1 2.5 5 10 20 40
 # Sessions side by side, and threads in each. Each holds about 2 GB, and the

@@ -189,6 +189,7 @@ of STATUS.BUSY, which the specification's loose command bound allows.
 | `eco/` | The rounds of the 1.0 GHz timing ECO and their make targets, and the base ECO's second pass |
 | `scripts/` | The project's own checks and the drop estimate |
 | `signoff/` | Sign-off configurations of both revisions and the locked limits |
+| `views/` | Abstract and timing models of each revision, as `make handoff` writes them (generated) |
 | `doc/` | Plan, interface specification, physical design, integration notes, design review |
 | `runs/` | Run table and the record of each run that decided something |
 
@@ -226,8 +227,13 @@ hold at the SRAM inputs and the setup slack spread at SS, TT and FF;
 1.0 GHz revision also the count of changed cells against 5%), and fails where
 any of them fails; the base revision's checks run while the 1.0 GHz rounds are
 built, and their output goes to `build/signoff_base.log`. `make handoff` builds both revisions and writes their
-hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF and
-SDC) into `build/handoff/`. Every stage runs on 8 threads; the count is fixed
+hand-off views (GDS, LEF abstract, netlists, SPEF, SDC, and late and early
+Liberty timing models of the functional and the shift mode at SS, TT and FF)
+into `build/handoff/`, and runs the model check on them; `make model-check`
+runs that check alone on the views written (doc/integration.rst, Timing models
+and Model check). `make signoff` writes each revision's views before its
+sign-off, which compares the abstract and the models committed in `views/`
+with them. Every stage runs on 8 threads; the count is fixed
 (`FLOW_THREADS`) and is part of every stage's inputs. `make stage-digests`
 writes the digest of the DEF and the netlist of every stage's database into
 `build/flow/stage_digests.tsv`, and `make compare-builds OTHER_DIGESTS=FILE`
