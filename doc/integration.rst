@@ -14,10 +14,12 @@ open.
 The figures below were read from the base revision's final database of build
 C, release 1.2's first build (flow variant ``eco``, built by one ``make
 signoff`` from a clean checkout at commit 3615959; ``runs/release_1_2.rst``),
-called the base database here. ``make handoff-base``, the clock report at
-each corner and the scan shift were run on it. The 1.0 GHz revision's figures,
-where they differ, come from its final database (flow variant ``eco1g``) of the
-same build.
+called the base database here. The clock report at each corner and the scan
+shift were run on it. The 1.0 GHz revision's figures, where they differ, come
+from its final database (flow variant ``eco1g``) of the same build. The timing
+models, the model check and the drive figures of the pins come from build E, a
+clean build at commit cbdb85e whose base revision gave the same sign-off
+figures as build C (Timing models).
 
 Outline and pins
 ----------------
@@ -119,7 +121,9 @@ SRAM delays.
 Each clock pin drives a tree inside the block. The port budgets count from the
 mean arrival of the clock at the block's registers, so the chip must balance the
 ``clk`` pin as a sink with that insertion delay. The clock report on the base
-database, with extracted parasitics, gives the following for ``clk``.
+database, with extracted parasitics, gives the following for ``clk``. The clock
+tree paths are those of build E's models of the base revision at a clock
+transition of 2 ps (Timing models).
 
 .. list-table::
    :header-rows: 1
@@ -129,42 +133,41 @@ database, with extracted parasitics, gives the following for ``clk``.
      - Register skew (ps)
      - SRAM clock pins (ps)
      - SRAM lead over the mean (ps)
-     - Clock tree path of the model (ps)
+     - Clock tree path of the models (ps)
    * - SS
      - 403.6
      - 139.2
      - 254.6 to 323.1
      - 60.4 to 132.2
-     - 238.9 to 512.8
+     - 302.8 to 498.2
    * - TT
      - 312.4
      - 122.5
      - 195.5 to 246.2
      - 50.9 to 104.1
-     - 184.6 to 410.5
+     - 232.6 to 399.0
    * - FF
      - 261.6
      - 115.2
      - 162.5 to 202.9
      - 46.0 to 88.6
-     - 154.5 to 357.0
+     - 193.4 to 347.7
 
 The 1.0 GHz revision keeps the tree unchanged. Its mean register arrival is
 403.7, 312.6 and 261.7 ps at SS, TT and FF, its SRAM clocks lead by 60.5 to
-131.9 ps at SS and 46.1 to 88.2 ps at FF, and the clock tree path of its models
-is 239.3 to 512.8 ps at SS, 185.0 to 410.6 ps at TT and 155.0 to 357.1 ps at FF.
+131.9 ps at SS and 46.1 to 88.2 ps at FF.
 
 The 14 SRAM clock pins are taken off the tree on branches of their own that lead
 the registers on purpose. The lead covers the macros' 50 ps hold and gives the
 read paths that time, and the worst hold slack at an SRAM input was +44.1 ps at
 FF (``u_way2.u_mh``). The base revision's ECO resizes an SRAM clock tap that
 leads by less than 40 ps at FF; in this build every tap led by more, and none
-was resized. The clock tree path of the timing models runs from below the earliest SRAM
-tap to above the latest register, so neither of its ends is the register
-arrival. The chip should balance ``clk`` to the mean register arrival of the
-table and must leave the SRAM taps as they are. The ``apb_clk`` tree serves 80
-flops, and its clock tree path in the models is 55.2 to 67.6 ps at SS and 34.2
-to 39.3 ps at FF.
+was resized. The clock tree path of the timing models runs from the earliest
+early to the latest late arrival at the flops, with the derates, so it is wider
+than the register skew, and the SRAM taps lie below it. The chip should balance
+``clk`` to the mean register arrival of the table and must leave the SRAM taps as
+they are. The ``apb_clk`` tree serves 80 flops, and its clock tree path in the
+models is 53.0 to 64.6 ps at SS and 33.0 to 40.7 ps at FF.
 
 Resets
 ------
@@ -462,6 +465,26 @@ both lie inside the axes with room on both sides. Every input has
   register, and 15 scan inputs reach no register, and their pins have no arcs
   in the shift models (Limits of the views).
 
+The late models of the base revision give these clock-to-output delays at a
+clock transition of 2 ps and a load of 5 fF, over every output of each clock,
+in functional mode (``scripts/handoff_check.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` (ps)
+     - ``apb_clk`` (ps)
+   * - SS
+     - 591.4 to 925.2
+     - 168.9 to 195.9
+   * - TT
+     - 452.2 to 698.7
+     - 120.9 to 139.2
+   * - FF
+     - 373.5 to 599.3
+     - 93.3 to 106.5
+
 The resets carry no check. What the chip must give them:
 
 - ``rst_n`` and ``apb_rst_n`` may assert and release at any time with respect to
@@ -538,7 +561,8 @@ Each comparison holds 29,640 figures in functional mode and 27,456 in shift
 mode, at 13 contexts. The 18 scan outputs that the block's shift timing does
 not reach are left out of the shift comparison, in both runs.
 
-@@ECO1G@@
+The 1.0 GHz revision's views of build E are not written yet, so its models are
+not committed and its model check has not run (README, Open items).
 
 ``make handoff-base`` took 30 min on build E's base database, beside the
 1.0 GHz revision's first round: extraction, abstract, netlists and SDC 6 min,

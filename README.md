@@ -21,33 +21,44 @@ cells around it, and the shading is approximate.
 ## Status
 
 Release 1.2 is the current release (`runs/release_1_2.rst`), built at
-commit 3615959. It replaces release 1.1 (`runs/release_1_1.rst`), whose
-databases did not rebuild from its own checkout.
+commit 3615959. Release 1.3, which adds hand-off timing models that the chip
+can be timed with and the check that holds them to the block, is not marked
+yet: its one uninterrupted clean build at the commit that carries the models is
+still to run (Open items).
 
-Build C is the release's first build: one uninterrupted
-`make signoff SIGNOFF_ARGS=--record ECO1G_SIGNOFF_ARGS=--record` from a clean
-checkout of commit 3615959 with an empty `build/`, at 8 threads, from
-synthesis to the 1.0 GHz revision's own checks (11:37 to 16:39, 5 h 2 min, rc 0).
-In it the base revision (960 MHz) reads SIGNOFF PASS on `signoff/mgt.toml`
-(28 checks) and the 1.0 GHz revision SIGNOFF PASS on `signoff/mgt_eco.toml`
-(29 checks), and every own check passes on both databases, among them the
-clock report's SRAM clock lead at FF (46.0 ps against 35 on the base) and the
-count of cells that the raise changed (17 of 48,107, 0.04%, against 5%).
-`signoff run --release`, in a run of its own on each revision of build C,
-reads SIGNOFF PASS on both (29 checks on the base, 30 on the 1.0 GHz
-revision, the `record` check comparing every figure with the record). The figures in the table below are build C's.
+Since release 1.2 (`runs/models_first.rst`, doc/integration.rst, Timing models
+and Model check):
 
-The second build, D, is another clean checkout of the same commit with an
-empty `build/`, at 8 threads, staggered after C so that no two detailed
-routes shared the memory (`make global-route` beside C's first stages, then
-`make signoff` with the same arguments, 3 h 14 min, rc 0). Both revisions
-read SIGNOFF PASS in D too, with `--record` and then with `--release` in runs
-of their own, every own check passes, its `--record` runs wrote
-the same `runs/signoff.csv` as C's, and `make compare-builds` against C's
-table reads "PASS 0 of 15 stages differ or are missing": the same DEF and
-netlist at every stage from synthesis to the 1.0 GHz revision's final stage.
-Build A, made with the same stage inputs at earlier commits, also gave the
-same DEF and netlist as C at all 15 stages.
+- The Liberty models are written by the project's own sweep of the block's
+  timing (`flow/handoff_model.tcl`, `scripts/write_model.py`), no longer by
+  `write_timing_model`. For each revision, mode (`func`, `shift`) and corner
+  there is a late and an early model, with the SDC's derates, setup and hold
+  tables by data and clock transition, clock-to-output tables by clock
+  transition and load, no arc on the resets, VDD and VSS as supply pins, the
+  clock tree paths of the flops, and each input's capacitance fitted to the
+  SDC's driver.
+- `make model-check` (run by every `make handoff`) times the block's ports
+  with the netlist and SPEF and with the models at 13 contexts, and fails where
+  a model is more than 2 ps or 1% optimistic. It was seen to fail on a model
+  with one arc shortened by 20 ps and on models written without the derates.
+- The abstract and the models of each revision are committed in `views/`, and
+  the sign-off of each revision compares them with the views that `make
+  signoff` now writes first (the check `rebuilt`).
+- The last flow and constraint comments that said "we" are worded as the rest.
+  Every stage from synthesis on has new inputs, and build E rebuilt them.
+
+Build E is a clean checkout of commit cbdb85e (the comment change, with the
+stage inputs of the commit that carries the models) with an empty `build/`, at
+8 threads: one `make signoff SIGNOFF_ARGS=--record ECO1G_SIGNOFF_ARGS=--record`
+from 05:03. In it the base revision reads SIGNOFF PASS (28 checks) with every
+own check passing, and its `--record` run left `runs/signoff.csv` unchanged,
+so its figures are release 1.2's. `make handoff-base` on E's base database
+(30 min) wrote the views, the model check passed at SS, TT and FF in both modes
+(largest optimism 1.35 ps, largest pessimism 2.04 ps), and `signoff run
+signoff/mgt.toml --only rebuilt` on the committed views reads 13 of 13.
+The 1.0 GHz revision's rounds of build E were still running when this was
+written, so its views, model check and sign-off at cbdb85e are not recorded
+here, and `views/eco1g` is empty (Open items).
 
 What changed since release 1.1 is in the flow only, so that it builds the same
 databases every time (`runs/rebuild_order.rst`): every list that a script
@@ -108,6 +119,26 @@ depend on them are estimates.
 
 - No sign-off check and no own check fails on build C's or build D's databases;
   `signoff/pending` is empty and has been removed.
+- The 1.0 GHz revision's abstract and timing models are not committed
+  (`views/eco1g`), so its sign-off's `rebuilt` check fails until they are: they
+  come from `make handoff-eco1g` on build E's 1.0 GHz database, which was still
+  being built.
+- Release 1.3 is not marked. Its one uninterrupted `make signoff
+  SIGNOFF_ARGS=--record ECO1G_SIGNOFF_ARGS=--record` from a clean checkout with
+  an empty `build/` at the commit that carries the models and the committed
+  views, the `--release` runs and `make model-check` on that build's views, and
+  `make compare-builds OTHER_DIGESTS=runs/rebuild_order.rst` against release
+  1.2's stage table are still to run. The views of build E were needed first,
+  and the build takes about five hours.
+- In shift mode the sign-off's own timing does not reach the 2,072 of 7,763
+  `clk` registers behind the clock gates. With the gates' test enable held at
+  1 by the shift SDC, OpenROAD's timer disables the gates' unconditional clock
+  arc by the constant and keeps only the falling-edge arc, so no rising clock
+  reaches those flops, and their shift paths are not timed (`runs/models_first.rst`).
+  The sign-off still passes, since they are clocked by `clk` on the other edge.
+  The scan shift simulation covers their function only. The shift models leave
+  the 18 scan outputs and 15 scan inputs of those chains without arcs. Closing
+  the gap changes the shift constraints or the clock gates and was left.
 
 Fixed in the flow since release 1.1 and released in 1.2, built in builds C
 and D (and before them in build A) (`runs/rebuild_order.rst`):
@@ -166,9 +197,13 @@ Weaknesses found and left:
   been repaired; with the off-access nets it moves more of them. After the
   last pass of each revision only the 12 ps hold margin covers that.
 - The fakeram views are typical only, so SRAM timing, power and drop figures are
-  estimates; the Liberty models of the hand-off leave out the SDC's derates and
-  take an ideal input transition; the three SPEF files are one extraction,
-  since the platform has one RC model.
+  estimates; the three SPEF files are one extraction, since the platform has
+  one RC model.
+- The timer reduces a net's parasitics once, with the pin loads of that moment,
+  and keeps the reduction when a load changes later; the model sweep and check
+  read the SPEF again after every change of the loads. An input pin's
+  capacitance in the models is fitted to the SDC's BUFx2 driver, and a much
+  stronger driver sees more of a long input wire than the model gives.
 
 Mutant survivors without a test (`runs/bench_first.rst`): bit 27 of a 32-bit
 counter, which needs 2^27 events; and in the second draw the way-3 lookup
