@@ -177,6 +177,18 @@ clock tree is with ideal clocks. Area counts cells, taps and macros.
      - 0
      - 0
      - 25,094
+   * - :doc:`models_first`
+     - Build E: a clean checkout of cbdb85e; hand-off views of its base
+       revision
+     - Timing models from the block's own timing; model check PASS at every
+       corner in both modes on the base revision (largest optimism 1.35 ps);
+       base SIGNOFF PASS with release 1.2's figures
+     - +45.6 (base)
+     - 0
+     - +11.9 (base)
+     - 0
+     - 0
+     - 25,094
 
 Function checks:
 
