@@ -41,9 +41,13 @@ handoff_session = cd $(FLOW_PROJECT) && \
 # 175 ps over the corners, and its 5 and 10 fF loads, with room on both sides.
 MODEL_TRANSITIONS = 2 5 10 20 40 80 160 320
 MODEL_LOADS = 1 2.5 5 10 20 40
-# Sessions side by side, and threads in each. Each holds about 2 GB, and the
-# hand-off of the base revision runs beside the 1.0 GHz revision's routes.
-MODEL_JOBS ?= 3
+# Sessions side by side, and threads in each. Each holds about 2 GB. The hand-off
+# of the base revision runs beside the 1.0 GHz revision's routes, that of the
+# 1.0 GHz revision alone, before its sign-off. The figures do not depend on them.
+HANDOFF_BASE_JOBS ?= 3
+HANDOFF_ECO1G_JOBS ?= 6
+handoff-base model-check-base: MODEL_JOBS ?= $(HANDOFF_BASE_JOBS)
+handoff-eco1g model-check-eco1g: MODEL_JOBS ?= $(HANDOFF_ECO1G_JOBS)
 MODEL_THREADS ?= 2
 
 # MODEL CHECK

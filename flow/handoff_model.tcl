@@ -12,14 +12,7 @@ source [file dirname [info script]]/model_timing.tcl
 # One corner's libraries only: with several corners loaded, a view written for
 # the fast corner can take the slow delays.
 set process [dict get {slow SS typical TT fast FF} $corner]
-foreach group {AO INVBUF OA SEQ SIMPLE} {
-  foreach vt {LVT SLVT} {
-    read_liberty [glob $libraries/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]
-  }
-}
-foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_256x256} {
-  read_liberty $libraries/$sram.lib
-}
+model_read_libraries $libraries $::env(MODEL_SEQUENTIAL) $process
 read_db $::env(HANDOFF_DATABASE)
 read_spef $out/spef/mgt_$corner.spef
 model_check_annotation $corner

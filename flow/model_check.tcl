@@ -14,14 +14,7 @@ source [file dirname [info script]]/model_timing.tcl
 
 # DESIGN
 set process [dict get {slow SS typical TT fast FF} $corner]
-foreach group {AO INVBUF OA SEQ SIMPLE} {
-  foreach vt {LVT SLVT} {
-    read_liberty [glob $libraries/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]
-  }
-}
-foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_256x256} {
-  read_liberty $libraries/$sram.lib
-}
+model_read_libraries $libraries $::env(MODEL_SEQUENTIAL) $process
 
 # The timer of the sweep and of the sign-off, OpenROAD's, with the platform's
 # LEF for the cells and the abstract for the models. The netlist is its own top. A

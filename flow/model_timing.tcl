@@ -1,3 +1,23 @@
+# One corner's libraries: the kit's cells in the two threshold voltages that the
+# block uses, the sequential ones from the run-time copies in $sequential whose
+# clock gates pass the clock whatever SE is (scripts/clock_gate_liberty.py), and
+# the SRAMs.
+proc model_read_libraries {libraries sequential process} {
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty [glob $libraries/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]
+    }
+    set copy $sequential/asap7sc7p5t_SEQ_${vt}_${process}.lib
+    if {![file exists $copy]} {
+      error "model_read_libraries: no run-time copy $copy"
+    }
+    read_liberty $copy
+  }
+  foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_256x256} {
+    read_liberty $libraries/$sram.lib
+  }
+}
+
 # The SDC's commands, one element each, with continued lines joined and every run
 # of white space made one space.
 proc model_sdc_commands {path} {

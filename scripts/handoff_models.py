@@ -9,6 +9,10 @@
           at each corner in each mode (flow/model_check.tcl) and compares them
           (scripts/model_check.py compare)
 
+Both read the kit's sequential libraries as run-time copies whose clock gates
+pass the clock in the shift mode too (scripts/clock_gate_liberty.py), written
+into the logs or work folder, as the sign-off's timing reads them.
+
 Sessions run side by side, at most --jobs at once, each on --threads threads.
 A session that fails, or a model or a comparison that fails, fails the command
 after every session has run.
@@ -26,6 +30,7 @@ CORNERS = ("slow", "typical", "fast")
 PROCESS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 MODES = ("func", "shift")
 SIDES = ("late", "early")
+VTS = ("LVT", "SLVT")
 
 
 def run_all(jobs, sessions):
@@ -53,10 +58,27 @@ def run_all(jobs, sessions):
     return failed
 
 
+def sequential_copies(flow_home, folder):
+    """Writes the run-time copies of the sequential libraries that the sessions read."""
+    os.makedirs(folder, exist_ok=True)
+    for corner in CORNERS:
+        for vt in VTS:
+            found = sorted(glob.glob(os.path.join(
+                flow_home, f"platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_{vt}_{PROCESS[corner]}_nldm_*.lib*")))
+            if len(found) != 1:
+                sys.exit(f"handoff_models: {len(found)} sequential libraries of {vt} at the {corner} corner, not 1")
+            out = os.path.join(folder, f"asap7sc7p5t_SEQ_{vt}_{PROCESS[corner]}.lib")
+            if subprocess.call([sys.executable, "scripts/clock_gate_liberty.py", found[0], "--out", out],
+                               cwd=PROJECT, stdout=subprocess.DEVNULL) != 0:
+                sys.exit(f"handoff_models: no run-time copy of {found[0]}")
+    return folder
+
+
 def models(args):
     views, logs = os.path.abspath(args.views), os.path.abspath(args.logs)
     environment = dict(HANDOFF_DATABASE=os.path.abspath(args.database), HANDOFF_OUT=views, HANDOFF_LOGS=logs,
-                       HANDOFF_REVISION=args.revision, FLOW_HOME=args.flow_home)
+                       HANDOFF_REVISION=args.revision, FLOW_HOME=args.flow_home,
+                       MODEL_SEQUENTIAL=sequential_copies(args.flow_home, os.path.join(logs, "liberty")))
     sessions = []
     for corner in CORNERS:
         sessions.append((f"driver {corner}",
@@ -98,6 +120,7 @@ def models(args):
 def check(args):
     views, work = os.path.abspath(args.views), os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
+    sequential = sequential_copies(args.flow_home, os.path.join(work, "liberty"))
     top = os.path.join(work, "top.v")
     if subprocess.call([sys.executable, "scripts/model_check.py", "top", "--netlist",
                         os.path.join(views, "netlist", "mgt.v"), "--out", top], cwd=PROJECT,
@@ -116,7 +139,8 @@ def check(args):
                                       CHECK_MODEL_EARLY=os.path.join(views, "lib", f"mgt_{mode}_{corner}_early.lib"),
                                       CHECK_TOP=top, CHECK_POINTS=args.points,
                                       CHECK_CLOCK_TRANSITIONS=args.clock_transitions,
-                                      CHECK_OUT=stem + ".tsv", FLOW_HOME=args.flow_home),
+                                      CHECK_OUT=stem + ".tsv", FLOW_HOME=args.flow_home,
+                                      MODEL_SEQUENTIAL=sequential),
                                  stem + ".log"))
     failed = run_all(args.jobs, sessions)
     if failed:
