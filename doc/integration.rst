@@ -396,8 +396,10 @@ Each step runs in a session of its own:
   at every corner. The 1.0 GHz revision sets ``clk_period`` to 1000.0
   before the functional SDC is read.
 - The timing models come from the project's own sweep of the block's timing
-  (next section), at most three OpenROAD or OpenSTA sessions at once
-  (``MODEL_JOBS``), on two threads each (``MODEL_THREADS``).
+  (next section), in OpenROAD sessions on two threads each
+  (``MODEL_THREADS``), at most three at once for the base revision, whose
+  hand-off runs beside the 1.0 GHz routes (``HANDOFF_BASE_JOBS``), and six for
+  the 1.0 GHz revision (``HANDOFF_ECO1G_JOBS``).
 - ``scripts/handoff_check.py`` checks the views, and the model check
   (``make model-check``, below) compares the models with the netlist.
 
@@ -461,9 +463,9 @@ both lie inside the axes with room on both sides. Every input has
   to the mean register arrival of the table in Clocks.
 - VDD and VSS are the primary power and ground pins, with VDD at the corner's
   nominal voltage, and every signal pin names them.
-- In shift mode the block's own timing reaches 18 of the scan outputs from no
-  register, and 15 scan inputs reach no register, and their pins have no arcs
-  in the shift models (Limits of the views).
+- In shift mode every scan input and output has its arcs: the sweep reads the
+  sequential libraries as the sign-off does, so the clock reaches the
+  registers behind the clock gates (Model check).
 
 The late models of the base revision give these clock-to-output delays at a
 clock transition of 2 ps and a load of 5 fF, over every output of each clock,
@@ -505,7 +507,7 @@ Model check
 -----------
 
 ``make model-check`` (and every ``make handoff``) times the block's ports twice
-at each corner in each mode, for each revision, in OpenSTA
+at each corner in each mode, for each revision, in OpenROAD's timer
 (``flow/model_check.tcl``): once with the gate netlist and the corner's SPEF as
 the top, and once with a small top that holds one instance of the models with
 the same ports. Both runs have the same clocks at the pins and the same context,
@@ -527,47 +529,42 @@ more than 2 ps or 1% of the arc's value, whichever is larger, where a reset
 carries an arc, where the SDC driver's transitions do not lie inside the axis,
 or where the block's own bound on a reset wire fails.
 
-On the base revision's final database of build E (a clean checkout of commit
-cbdb85e, whose stage inputs are those of the commit that carries the models;
-``runs/models_first.rst``), ``make handoff-base`` wrote the views and the check
-passed at every corner in both modes:
+Both the sweep and the check read the kit's sequential libraries as run-time
+copies without the clock gates' enabled-arc condition
+(``scripts/clock_gate_liberty.py``), as the sign-off's timing does. With the
+condition, OpenROAD's timer disables the gates' unconditional clock arc by the
+shift SDC's constant test enable, and no rising clock reaches the 2,072 of
+7,763 ``clk`` registers behind the gates in shift.
+
+On the final databases of build E (a clean checkout of commit cbdb85e, whose
+stage inputs are those of the commits that carry the models;
+``runs/models_second.rst``), ``make handoff-base`` and ``make handoff-eco1g``
+at commit c913608 wrote the committed views, and the check passed at every
+corner in both modes of both revisions. The two revisions and the two modes
+gave the same largest figures, but for the FF corner's optimism:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode, corner
+   * - Corner
      - Largest optimism (ps)
      - Largest pessimism (ps)
-   * - ``func``, SS
-     - 1.35, ``scan_in[17]`` hold rise, SDC driver
+   * - SS
+     - 1.35, ``scan_in[17]`` hold rise, SDC driver and loads
      - 2.04, ``apb_prdata[16]`` rise transition, 28 fF
-   * - ``func``, TT
+   * - TT
      - 1.04, ``res_mask[31]`` fall early delay, 28 fF
      - 1.96, ``res_mask[31]`` rise transition, 28 fF
-   * - ``func``, FF
-     - 1.00, ``res_mask[31]`` fall early delay, 28 fF
-     - 1.92, ``res_mask[31]`` rise transition, 28 fF
-   * - ``shift``, SS
-     - 1.32, ``scan_out[17]`` fall transition, 28 fF
-     - 2.04, ``apb_prdata[16]`` rise transition, 28 fF
-   * - ``shift``, TT
-     - 1.04, ``res_mask[31]`` fall early delay, 28 fF
-     - 1.96, ``res_mask[31]`` rise transition, 28 fF
-   * - ``shift``, FF
-     - 1.00, ``res_mask[31]`` fall early delay, 28 fF
+   * - FF
+     - 1.00 (base), 1.01 (1.0 GHz), ``res_mask[31]`` fall early delay, 28 fF
      - 1.92, ``res_mask[31]`` rise transition, 28 fF
 
-Each comparison holds 29,640 figures in functional mode and 27,456 in shift
-mode, at 13 contexts. The 18 scan outputs that the block's shift timing does
-not reach are left out of the shift comparison, in both runs.
+Each comparison holds 29,640 figures, in each mode, at 13 contexts.
 
-The 1.0 GHz revision's views of build E are not written yet, so its models are
-not committed and its model check has not run (README, Open items).
-
-``make handoff-base`` took 30 min on build E's base database, beside the
-1.0 GHz revision's first round: extraction, abstract, netlists and SDC 6 min,
-the six sweeps and three driver curves 18 min (each sweep 475 to 498 s, three
-at once), and the check 6.5 min.
+``make handoff-base`` and ``make handoff-eco1g`` on build E's databases ran side
+by side at four sessions each, from 14:25 to 14:44 and 14:49: extraction,
+abstract, netlists and SDC about 2.5 min, the sweeps 270 to 316 s each, and
+the check about 5 min.
 
 Limits of the views
 -------------------
@@ -590,15 +587,11 @@ Limits of the views
   The sweep and the model check read the SPEF again after every change of the
   output loads for that reason. A timer at the chip level that behaves alike
   times the block's outputs as they were first loaded.
-- In shift mode the block's own timing does not reach the flops behind the
-  clock gates: with the gates' test enable held at 1, OpenROAD's timer disables
-  the gates' unconditional clock arc by the constant and keeps only the
-  falling-edge arc, so those flops see no rising clock. The shift models
-  therefore leave 18 scan outputs without a clock-to-output arc and 15 scan
-  inputs without checks, as the block's shift timing does. With the sign-off's
-  own shift SDC, 2,072 of the 7,763 ``clk`` registers see no rising clock. The scan shift
-  simulation (Scan) covers these chains; their timing in shift is not
-  signed off.
+- The sweep and the check read the kit's sequential libraries without the clock
+  gates' enabled-arc condition (Model check), so that the clock passes the
+  gates in shift. A timer at the chip level that reads the kit's libraries as
+  they are, with the block's shift SDC, stops the clock at the gates; the
+  models do not depend on that, since they carry the block's timing.
 - The port delays of the mode SDCs refer to register clock pins inside the block,
   so these SDCs apply only together with the block's own netlist.
 - The shift SDC bounds the clock crossings by 1041.7 ps in both revisions.

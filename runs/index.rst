@@ -189,6 +189,18 @@ clock tree is with ideal clocks. Area counts cells, taps and macros.
      - 0
      - 0
      - 25,094
+   * - :doc:`models_second`
+     - Build E's two final databases, hand-off at c913608
+     - Shift models through the clock gates (libraries read as the sign-off
+       reads them); both revisions' views committed; model check PASS at
+       every corner in both modes of both revisions (largest optimism
+       1.35 ps); E's 1.0 GHz SIGNOFF PASS
+     - +45.6 (base), +21.3 (1.0 GHz)
+     - 0
+     - +11.9 (base), +12.0 (1.0 GHz)
+     - 0
+     - 0
+     - 25,094
 
 Function checks:
 

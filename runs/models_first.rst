@@ -131,6 +131,12 @@ those ports. The gap is listed in the README's open items and was left, since
 closing it changes the shift constraints or the clock gates, which this work
 keeps as released.
 
+Correction: the sign-off's timing reads the sequential libraries without the
+clock gates' enabled-arc condition and does time those registers in shift; the
+runs above read the kit's libraries as they are. The sweep and the check now
+read such copies too, and the gap in the models is closed
+(``runs/models_second.rst``).
+
 Run times
 ---------
 

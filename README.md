@@ -23,11 +23,12 @@ cells around it, and the shading is approximate.
 Release 1.2 is the current release (`runs/release_1_2.rst`), built at
 commit 3615959. Release 1.3, which adds hand-off timing models that the chip
 can be timed with and the check that holds them to the block, is not marked
-yet: its one uninterrupted clean build at the commit that carries the models is
-still to run (Open items).
+yet: its one uninterrupted clean build (build F) started at commit c913608,
+which carries the models and both revisions' committed views, and had not
+ended when this was written (Open items).
 
-Since release 1.2 (`runs/models_first.rst`, doc/integration.rst, Timing models
-and Model check):
+Since release 1.2 (`runs/models_first.rst`, `runs/models_second.rst`,
+doc/integration.rst, Timing models and Model check):
 
 - The Liberty models are written by the project's own sweep of the block's
   timing (`flow/handoff_model.tcl`, `scripts/write_model.py`), no longer by
@@ -36,7 +37,10 @@ and Model check):
   tables by data and clock transition, clock-to-output tables by clock
   transition and load, no arc on the resets, VDD and VSS as supply pins, the
   clock tree paths of the flops, and each input's capacitance fitted to the
-  SDC's driver.
+  SDC's driver. The sweep and the check read the sequential libraries without
+  the clock gates' enabled-arc condition (`scripts/clock_gate_liberty.py`), as
+  the sign-off's timing does, so the shift models time the registers behind
+  the clock gates.
 - `make model-check` (run by every `make handoff`) times the block's ports
   with the netlist and SPEF and with the models at 13 contexts, and fails where
   a model is more than 2 ps or 1% optimistic. It was seen to fail on a model
@@ -48,17 +52,21 @@ and Model check):
   Every stage from synthesis on has new inputs, and build E rebuilt them.
 
 Build E is a clean checkout of commit cbdb85e (the comment change, with the
-stage inputs of the commit that carries the models) with an empty `build/`, at
+stage inputs of the commits that carry the models) with an empty `build/`, at
 8 threads: one `make signoff SIGNOFF_ARGS=--record ECO1G_SIGNOFF_ARGS=--record`
-from 05:03. In it the base revision reads SIGNOFF PASS (28 checks) with every
-own check passing, and its `--record` run left `runs/signoff.csv` unchanged,
-so its figures are release 1.2's. `make handoff-base` on E's base database
-(30 min) wrote the views, the model check passed at SS, TT and FF in both modes
-(largest optimism 1.35 ps, largest pessimism 2.04 ps), and `signoff run
-signoff/mgt.toml --only rebuilt` on the committed views reads 13 of 13.
-The 1.0 GHz revision's rounds of build E were still running when this was
-written, so its views, model check and sign-off at cbdb85e are not recorded
-here, and `views/eco1g` is empty (Open items).
+from 05:03 to 10:52, which ended with rc 0. Both revisions read SIGNOFF PASS
+in it (base 28 checks, setup +45.6 ps and hold +11.9 ps; 1.0 GHz 29 checks,
++21.3 and +12.0 ps) with every own check passing, and the base revision's
+`--record` run left `runs/signoff.csv` unchanged, so its figures are release
+1.2's. `make stage-digests` on E's databases and `make compare-builds
+OTHER_DIGESTS=runs/rebuild_order.rst` read PASS, 0 of 15 stages differing from
+release 1.2's build A. At commit c913608, `make handoff-base` and `make handoff-eco1g` on E's
+two final databases (14:25 to 14:49) wrote the views committed in `views/`,
+and the model check passed at SS, TT and FF in both modes of both revisions
+(largest optimism 1.35 ps, largest pessimism 2.04 ps); `signoff run ... --only
+rebuilt` on the committed views reads 13 of 13 for each revision
+(`runs/models_second.rst`). The build at c913608 did not run in build E, so E
+is not the release build.
 
 What changed since release 1.1 is in the flow only, so that it builds the same
 databases every time (`runs/rebuild_order.rst`): every list that a script
@@ -119,26 +127,24 @@ depend on them are estimates.
 
 - No sign-off check and no own check fails on build C's or build D's databases;
   `signoff/pending` is empty and has been removed.
-- The 1.0 GHz revision's abstract and timing models are not committed
-  (`views/eco1g`), so its sign-off's `rebuilt` check fails until they are: they
-  come from `make handoff-eco1g` on build E's 1.0 GHz database, which was still
-  being built.
 - Release 1.3 is not marked. Its one uninterrupted `make signoff
-  SIGNOFF_ARGS=--record ECO1G_SIGNOFF_ARGS=--record` from a clean checkout with
-  an empty `build/` at the commit that carries the models and the committed
-  views, the `--release` runs and `make model-check` on that build's views, and
-  `make compare-builds OTHER_DIGESTS=runs/rebuild_order.rst` against release
-  1.2's stage table are still to run. The views of build E were needed first,
-  and the build takes about five hours.
-- In shift mode the sign-off's own timing does not reach the 2,072 of 7,763
-  `clk` registers behind the clock gates. With the gates' test enable held at
-  1 by the shift SDC, OpenROAD's timer disables the gates' unconditional clock
-  arc by the constant and keeps only the falling-edge arc, so no rising clock
-  reaches those flops, and their shift paths are not timed (`runs/models_first.rst`).
-  The sign-off still passes, since they are clocked by `clk` on the other edge.
-  The scan shift simulation covers their function only. The shift models leave
-  the 18 scan outputs and 15 scan inputs of those chains without arcs. Closing
-  the gap changes the shift constraints or the clock gates and was left.
+  SIGNOFF_ARGS=--record ECO1G_SIGNOFF_ARGS=--record` from a clean checkout of
+  commit c913608 with an empty `build/` (build F) had not ended when this was
+  written; the `--release` runs, `make model-check` on F's views and `make
+  compare-builds OTHER_DIGESTS=runs/rebuild_order.rst` against release 1.2's
+  stage table come after it. The build takes five to six hours.
+
+Fixed since release 1.2 and not yet released:
+
+- An earlier record (`runs/models_first.rst`) said that in shift mode the
+  sign-off's timing does not reach the 2,072 of 7,763 `clk` registers behind
+  the clock gates. It does: the sign-off reads the sequential libraries without
+  the gates' enabled-arc condition. The project's sweep and model check read
+  the kit's libraries as they are, where OpenROAD's timer disables the gates'
+  unconditional arc by the test enable's constant, so the first shift models
+  had 18 scan outputs and 15 scan inputs without arcs. Both now read run-time
+  copies without the condition, and every shift model has all its arcs
+  (`runs/models_second.rst`).
 
 Fixed in the flow since release 1.1 and released in 1.2, built in builds C
 and D (and before them in build A) (`runs/rebuild_order.rst`):
