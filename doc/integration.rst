@@ -561,6 +561,11 @@ gave the same largest figures, but for the FF corner's optimism:
 
 Each comparison holds 29,640 figures, in each mode, at 13 contexts.
 
+Release 1.3's build F, a clean checkout of commit c913608, wrote the same
+views from its own databases (the sign-off's ``rebuilt`` check, 13 of 13 for
+each revision), and its model checks, inside ``make handoff`` and again as
+``make model-check``, passed with the same figures (``runs/release_1_3.rst``).
+
 ``make handoff-base`` and ``make handoff-eco1g`` on build E's databases ran side
 by side at four sessions each, from 14:25 to 14:44 and 14:49: extraction,
 abstract, netlists and SDC about 2.5 min, the sweeps 270 to 316 s each, and

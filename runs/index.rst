@@ -201,6 +201,18 @@ clock tree is with ideal clocks. Area counts cells, taps and macros.
      - 0
      - 0
      - 25,094
+   * - :doc:`release_1_3`
+     - Build F: a clean checkout of c913608, the release build
+     - Release 1.3: both revisions SIGNOFF PASS with ``--record`` and
+       ``--release``, ``rebuilt`` on the committed views; model check PASS
+       for both revisions at every corner in both modes; all 15 stages equal
+       release 1.2's
+     - +45.6 (base), +21.3 (1.0 GHz)
+     - 0
+     - +11.9 (base), +12.0 (1.0 GHz)
+     - 0
+     - 0
+     - 25,094
 
 Function checks:
 

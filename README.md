@@ -11,7 +11,8 @@ timing ECO.
 
 ![routed layout](doc/images/layout.png)
 
-The routed base revision of release 1.2's first build (build C, Status),
+The routed base revision of release 1.2's first build (build C; build F's
+database of release 1.3 is the same at every stage, Status),
 455 x 106 um. The 14 macros stand in one row along
 the south edge, request pins are on the north edge and result pins on the south
 edge at the east end. Standard cells are shaded by the unit that they belong
@@ -20,12 +21,11 @@ cells around it, and the shading is approximate.
 
 ## Status
 
-Release 1.2 is the current release (`runs/release_1_2.rst`), built at
-commit 3615959. Release 1.3, which adds hand-off timing models that the chip
-can be timed with and the check that holds them to the block, is not marked
-yet: its one uninterrupted clean build (build F) started at commit c913608,
-which carries the models and both revisions' committed views, and had not
-ended when this was written (Open items).
+Release 1.3 is the current release (`runs/release_1_3.rst`), built at
+commit c913608 (build F). It adds hand-off timing models that the chip can be
+timed with and the check that holds them to the block. Its databases are
+release 1.2's (`runs/release_1_2.rst`): build F's stages equal release 1.2's
+at all 15, and its recorded sign-off figures are release 1.2's.
 
 Since release 1.2 (`runs/models_first.rst`, `runs/models_second.rst`,
 doc/integration.rst, Timing models and Model check):
@@ -66,7 +66,7 @@ and the model check passed at SS, TT and FF in both modes of both revisions
 (largest optimism 1.35 ps, largest pessimism 2.04 ps); `signoff run ... --only
 rebuilt` on the committed views reads 13 of 13 for each revision
 (`runs/models_second.rst`). The build at c913608 did not run in build E, so E
-is not the release build.
+is not the release build; build F is.
 
 What changed since release 1.1 is in the flow only, so that it builds the same
 databases every time (`runs/rebuild_order.rst`): every list that a script
@@ -78,21 +78,24 @@ new wire, and checks them before routing, and every detailed route waits for
 its memory. `make stage-digests` and `make compare-builds` compare two builds
 stage by stage. No target, RTL, constraint or floorplan changed.
 
-How the figures were made: in build C's checkout, `make signoff
-SIGNOFF_ARGS=--record ECO1G_SIGNOFF_ARGS=--record` built the base revision
-(synthesis, floorplan, placement, clock tree, global and detailed route, final
-stage, and the ECO stage's two passes), then ran the base sign-off and own
-checks (`make own-checks`, `make clock-report`, `make macro-power`) beside the
-three 1.0 GHz rounds, and then the 1.0 GHz sign-off and the same own checks
-with the count of changed cells. `runs/signoff.csv` is that run's record of
-both revisions. `signoff run signoff/mgt.toml --release` and `signoff run
-signoff/mgt_eco.toml --release` then ran on build C's databases in runs of
-their own, and `make handoff` wrote both revisions' views from them.
+How the figures were made: in build F, a clean checkout of commit c913608
+with an empty `build/`, `make signoff SIGNOFF_ARGS=--record
+ECO1G_SIGNOFF_ARGS=--record` built the base revision (synthesis, floorplan,
+placement, clock tree, global and detailed route, final stage, and the ECO
+stage's two passes), wrote its views (`make handoff-base`, with the model
+check), and ran the base sign-off and own checks (`make own-checks`, `make
+clock-report`, `make macro-power`) beside the three 1.0 GHz rounds; then it
+wrote the 1.0 GHz views and ran the 1.0 GHz sign-off and the same own checks
+with the count of changed cells. Each sign-off's `rebuilt` check compared the
+committed `views/` with the views just written. `runs/signoff.csv` is that
+run's record of both revisions. `signoff run signoff/mgt.toml --release` and
+`signoff run signoff/mgt_eco.toml --release`, and `make model-check`, then ran
+on build F's databases and views in runs of their own.
 
 ## Targets and results
 
-The figures are build C's, at commit 3615959 (Status): the `--record` runs of
-`make signoff` and its own checks.
+The figures are build F's, at commit c913608 (Status): the `--record` runs of
+`make signoff` and its own checks. They are those of release 1.2's build C.
 
 | Target | Limit | Base, 960 MHz | 1.0 GHz revision | Where from |
 |---|---|---|---|---|
@@ -125,16 +128,10 @@ depend on them are estimates.
 
 ## Open items
 
-- No sign-off check and no own check fails on build C's or build D's databases;
+- No sign-off check and no own check fails on build F's databases (nor on
+  release 1.2's builds C and D);
   `signoff/pending` is empty and has been removed.
-- Release 1.3 is not marked. Its one uninterrupted `make signoff
-  SIGNOFF_ARGS=--record ECO1G_SIGNOFF_ARGS=--record` from a clean checkout of
-  commit c913608 with an empty `build/` (build F) had not ended when this was
-  written; the `--release` runs, `make model-check` on F's views and `make
-  compare-builds OTHER_DIGESTS=runs/rebuild_order.rst` against release 1.2's
-  stage table come after it. The build takes five to six hours.
-
-Fixed since release 1.2 and not yet released:
+Fixed since release 1.2 and released in 1.3, built in build F:
 
 - An earlier record (`runs/models_first.rst`) said that in shift mode the
   sign-off's timing does not reach the 2,072 of 7,763 `clk` registers behind
