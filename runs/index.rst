@@ -218,6 +218,11 @@ Function checks:
 
 - :doc:`bench_first`: bench, coverage and two mutant draws at 8 contexts.
 
+Releases:
+
+- :doc:`history`: what each release changed, the builds A to F behind
+  releases 1.2 and 1.3, and the weaknesses left open.
+
 Decisions:
 
 - :doc:`rtl_freeze`: the RTL freeze and the outline fixed from the frozen
