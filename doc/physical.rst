@@ -385,8 +385,230 @@ route's miss, the versions tried and the figures.
 Clock tree
 ----------
 
-The core clock enters on the west edge. The tree is built after placement from
-BUFx12 buffers, with clock wires estimated on M5 instead of the platform's
+The core clock ``clk`` drives 7,749 registers, 8 clock gates and 14 SRAM clock
+pins. It enters on the west edge at the north-west corner, and its registers are
+spread unevenly along the 450 um of the strip. The select channel and the walk
+channel at the east end hold over half of them, and two stretches of abutted
+macros hold none. The 2,072 registers behind the 8 clock gates of the walk
+contexts lie between x = 231 and 394 um. We distribute the clock with a designed
+tree of four parts, so that every register sees the same number of buffer stages
+and nearly the same wire: a driven trunk from the pin, a balanced spine along
+the band above the macros, 16 taps at an even pitch, and a local tree under each
+tap. The flow builds it with ``flow/clock_spine.tcl`` when ``CLOCK_TREE=spine``
+is set, and release 1.3's stock tree (below) otherwise.
+
+Trunk and spine
+~~~~~~~~~~~~~~~
+
+All trunk and spine buffers stand in the band above the macros (y = 87.2 to
+103.7 um), on one line at y = 95 um, since the band is the only row area that
+runs the whole length. Their nets run along the strip on M6, which is the only
+layer along the strip over the macros, and they add at most four nets at any
+cut, or 12 of the 256 M6 tracks in the band with a rule of double width and
+spacing. That is under 1% of the cut budget above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Buffers
+     - Position x (um)
+     - Drives
+     - Longest wire (um)
+   * - Root ``clock_root``
+     - 1 BUFx24
+     - 3, beside the pin
+     - the trunk buffer
+     - 112
+   * - Trunk ``clock_trunk``
+     - 1 BUFx24
+     - 115
+     - both spine roots
+     - 112
+   * - Spine roots ``clock_spine_0_*``
+     - 2 BUFx24 (west, east)
+     - 227
+     - one half-spine node each, and the east one the gate driver
+     - 113
+   * - Half-spine nodes ``clock_spine_1_*``
+     - 2 BUFx24
+     - 115, 340
+     - two quarter nodes each
+     - 56
+   * - Gate driver ``clock_gate_driver``
+     - 1 BUFx16f
+     - 323
+     - the 8 clock gates
+     - 10
+   * - Quarter nodes ``clock_spine_2_*``
+     - 4 BUFx24
+     - 58, 171, 284, 396
+     - up to four taps each and the SRAM taps of their quarter
+     - 42
+   * - Taps ``clock_tap_*``
+     - up to 16 BUFx24
+     - 16.2 + 28.16 k
+     - the branches of their column
+     - 100 (down the column)
+
+The spine is a binary tree along one axis. Every quarter node lies exactly
+112.6 um of wire and five stages from the pin, and each tap at most 42 um from
+its quarter node. The 16 taps sit at the centres of 16 columns of equal width
+(28.16 um). A column with fewer registers than one leaf holds (24) joins the
+nearest column of its quarter, and a column with no register gets no tap
+(the column over the abutted way-0 macros has none).
+
+Local trees
+~~~~~~~~~~~
+
+Under each tap the registers of its column are split by recursive bisection:
+the set is cut at the median of its wider side until each part holds at most
+24 registers, and each part gets a leaf buffer at its centroid. The leaves are
+split the same way into groups of at most 8, and each group gets a branch buffer
+at its centroid, which the tap drives. Every register therefore sits three
+stages below its quarter node (tap, branch, leaf). Bisection gives compact leaves
+of equal size, and the order of the cut (coordinate, then instance name) is the
+same in every build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Registers (release 1.3 placement)
+     - Leaves
+     - Branches
+   * - Densest, x = 340 to 368 (walk channel)
+     - 1,278
+     - 64
+     - 8
+   * - Select channel, x = 143 to 171
+     - 1,171
+     - 64
+     - 8
+   * - Typical channel
+     - 260 to 600
+     - 16 to 32
+     - 2 to 4
+   * - Band only, over the macros
+     - 36 to 99
+     - 2 to 4
+     - 1
+
+Leaves and branches are BUFx12. A leaf drives 24 clock pins of 0.46 fF and about
+60 um of wire, 22 fF in all, which a BUFx12 turns in 32 ps at SS. A branch drives
+8 leaf inputs and about 80 um, 24 fF. A tap drives 8 branches down a column
+100 um tall, about 160 um of wire and 38 fF, which a BUFx24 turns in 36 ps.
+Every net of the tree is held to about 45 ps of slew at SS on the placement
+estimate, so that routing, which lengthened some clock nets of release 1.3 to
+twice their estimate, leaves room under the limit of 60 ps.
+
+Clock gates
+~~~~~~~~~~~
+
+The 8 walk-context clock gates (ICGx1) move to the centroid of their 259
+registers each, about x = 323 um, and stand in the band beside the gate driver,
+which hangs on the east spine root's net beside the east half-spine node. Each gate drives one BUFx24 beside it (``clock_gate_root_*``),
+since an ICGx1 turns 40 fF in 130 ps, and that buffer drives the branches of
+the gate's own local tree, built as above from its 259 registers. A gated
+register therefore sees gate driver, gate, gate root, branch and leaf after the
+east spine root, and a free one half-spine node, quarter node, tap, branch and
+leaf. The gate driver stands in for the half-spine node, the gate for the
+quarter node and the gate root for the tap. The move
+lengthens each enable by about 80 um; the enables had 141 to 187 ps of
+clock-gating setup slack at SS in release 1.3.
+
+SRAM clock branches
+~~~~~~~~~~~~~~~~~~~
+
+Each SRAM clock pin gets a tap of its own (``clock_sram_tap_*``, BUFx6f) in the
+band above its clock pin, fed from the nearest quarter node's net. The SRAM then
+skips the tap, branch and leaf stages of the registers, which gives it a lead of
+about 85 ps at SS and 50 ps at FF. The two lower mode/head macros, whose clock
+pins lie 50 um below the band, and any macro whose lead comes out under 40 ps at
+FF on the placement estimate, hang on the half-spine net instead, which adds the
+quarter node's stage to the lead. The leads must stay between 40 and 85 ps at FF
+on the placement estimate and at least 35 ps on the final database, as before,
+which covers the macros' 50 ps of hold at every corner.
+
+APB clock
+~~~~~~~~~
+
+``apb_clk`` has 82 sinks in the APB channel at the west end. A BUFx12 beside its
+pin drives leaves built by the same bisection, two stages in all.
+
+Balance and budget
+~~~~~~~~~~~~~~~~~~
+
+After the tree is built and legalized, the flow times it on the placement
+estimate at SS and compares the mean register arrival under each tap and each
+gate root with the latest of them. A local tree that arrives more than 5 ps early
+gets a weaker tap or gate root (BUFx24, BUFx16f, BUFx12, BUFx10 in that order),
+as long as the slew it drives stays under 45 ps. Three rounds are run. The
+port registers must then lie within 5% of the period of their mean arrival, and
+one more than 20 ps early at SS gets a BUFx2 at its clock pin, as in release 1.3.
+No clock cell is changed after this stage. The global route hook reports clock
+nets over the limits and leaves them, and any clock edit that the base ECO's
+guards (register clock pins over 70 ps, SRAM taps that lead too little) still
+make is reported and listed with its cause.
+
+Stage delays at SS and FF are read from the Liberty tables at the loads above,
+with the wire on M5 (19 ohm/um and 0.17 fF/um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - SS (ps)
+     - FF (ps)
+   * - Port and root
+     - 47
+     - 28
+   * - Trunk
+     - 37
+     - 22
+   * - Spine root
+     - 37
+     - 22
+   * - Half-spine node
+     - 38
+     - 23
+   * - Quarter node
+     - 36
+     - 22
+   * - Tap
+     - 40
+     - 24
+   * - Branch
+     - 36
+     - 21
+   * - Leaf
+     - 36
+     - 21
+   * - Register insertion delay
+     - about 307
+     - about 183
+
+The target is a mean insertion of at most 350 ps at SS and a skew of at most
+60 ps over all ``clk`` registers. The skew budget at SS is 10 ps between quarter
+nodes and taps, 10 ps between local trees after balancing, 25 ps inside a local
+tree (branches and leaves of different load and wire) and 10 ps between gated
+and free registers, with 5 ps for routing. The parts do not all line up on one
+register, and we expect about 45 ps at SS and 30 ps at FF. ``make clock-report``
+measures both on the final database, with the slew at every pin of the tree in
+both modes, and fails where a target is missed once ``CLOCK_TREE=spine`` is the
+flow.
+
+Two registers in the same column share everything down to their tap, and two
+registers in different halves share only the root and the trunk, about 85 ps at
+SS, so that the 5% derate is taken on at most about 220 ps of each side. The 1.0 GHz revision may only
+resize clock buffers in place, so every level keeps a stronger and a weaker size
+of the same footprint class on hand.
+
+Stock tree of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until the designed tree is released, the flow builds the tree builder's tree
+after placement from BUFx12 buffers, with clock wires estimated on M5 instead of the platform's
 51 ohm/um. The tree builder makes one tree for the 8 clock gates of the walk
 contexts and one for the registers, and each gate drives its own subtree of one
 walk context. The APB clock has 80 flops and a tree of its own.
