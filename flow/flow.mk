@@ -49,11 +49,21 @@ PLACE_INPUTS = $(FLOW_STAMPS)/global_place \
   $(FLOW_PROJECT)/flow/pre_resize.tcl \
   "threads=$(FLOW_THREADS)"
 
+# CLOCK_TREE=spine builds the designed tree (flow/clock_spine.tcl) in place of the
+# tree builder's stock tree and its hooks.
+CLOCK_TREE ?= stock
+ifeq ($(CLOCK_TREE),spine)
+CTS_INPUTS = $(FLOW_STAMPS)/place \
+  $(FLOW_PROJECT)/flow/config.mk@CLOCK\ TREE,REPAIR \
+  $(FLOW_PROJECT)/flow/clock_spine.tcl \
+  "clock_tree=spine" "threads=$(FLOW_THREADS)"
+else
 CTS_INPUTS = $(FLOW_STAMPS)/place \
   $(FLOW_PROJECT)/flow/config.mk@CLOCK\ TREE,REPAIR \
   $(FLOW_PROJECT)/flow/pre_cts.tcl \
   $(FLOW_PROJECT)/flow/post_cts.tcl \
   "threads=$(FLOW_THREADS)"
+endif
 GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts \
   $(FLOW_PROJECT)/flow/config.mk@ROUTING,REPAIR \
   $(FLOW_PROJECT)/flow/post_global_route.tcl \
@@ -119,7 +129,11 @@ cts: place
 	  echo "cts: up to date"; \
 	else \
 	  $(ORFS) clean_cts && \
-	  $(ORFS) do-cts && \
+	  $(if $(filter spine,$(CLOCK_TREE)), \
+	    $(ORFS) RUN_SCRIPT=$(FLOW_PROJECT)/flow/clock_spine.tcl RUN_LOG_NAME_STEM=4_1_cts run && \
+	    test -f $(FLOW_RESULTS)/4_1_cts.odb && \
+	    $(ORFS) do-4_cts, \
+	    $(ORFS) do-cts) && \
 	  $(STAMP) write $(FLOW_STAMPS)/cts $(CTS_INPUTS); \
 	fi
 
@@ -236,28 +250,66 @@ report-%:
 	  -log $(FLOW_REPORTS)/$*_timing.rpt -exit flow/report_stage.tcl
 
 # CLOCK REPORT
-# Insertion delay, skew, hold at the SRAM inputs and, at the slow corner, the
-# setup slack spread, at each corner in a session of its own, on the signed-off
-# database. It fails where an SRAM clock leads the registers by less than 35 ps at
-# the fast corner, or where an SRAM input misses hold at either corner.
+# Insertion delay, skew, clock tree slew, hold at the SRAM inputs, the skew term on
+# the worst setup and hold paths and, at the slow corner, the setup slack spread,
+# on the signed-off database and its SPEF. Each corner in each mode is a session
+# of its own, since a second SDC read into a session adds to the first, and the
+# six run side by side on one thread each. It fails where an SRAM clock leads the
+# registers by less than 35 ps at the fast corner, where an SRAM input misses hold
+# at any corner, or where a session stops before its last line, on an error or a
+# crash.
+#
+# The designed clock tree's targets at SS are a skew of at most 60 ps and a mean
+# insertion delay of at most 350 ps over the clk registers, and at most 60 ps of
+# slew at every clock tree pin in both modes. They fail the report only with
+# CLOCK_TREE_TARGETS=1 and are otherwise shown as not judged. A placed database
+# has no SPEF and is timed on a placement estimate with CLOCK_ESTIMATE=1.
+#
+# The sessions read run-time copies of the sequential libraries whose clock gates
+# pass the clock whatever SE is (scripts/clock_gate_liberty.py). With the kit's
+# files no clock reaches the registers behind the gates in shift mode.
 CLOCK_DATABASE ?= $(ECO_RESULTS)/6_final.odb
 
 CLOCK_PERIOD ?=
 CLOCK_REPORTS ?= $(dir $(subst /results/,/reports/,$(CLOCK_DATABASE)))
+CLOCK_TREE_TARGETS ?= $(if $(filter spine,$(CLOCK_TREE)),1,0)
+CLOCK_ESTIMATE ?= 0
+CLOCK_LIBERTY = $(CLOCK_REPORTS)/clock_liberty
 
 clock-report:
-	mkdir -p $(CLOCK_REPORTS)
-	cd $(FLOW_PROJECT) && for corner in slow typical fast; do \
-	  CLOCK_CORNER=$$corner CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_SPEF=$(basename $(CLOCK_DATABASE)).spef \
-	  CLOCK_PERIOD=$(CLOCK_PERIOD) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(FLOW_THREADS) \
-	  -log $(CLOCK_REPORTS)/clock_$$corner.rpt -exit scripts/clock_report.tcl || exit 1; \
-	done
+	rm -rf $(CLOCK_LIBERTY) && mkdir -p $(CLOCK_LIBERTY)
+	cd $(FLOW_PROJECT) && for process in SS TT FF; do for vt in LVT SLVT; do \
+	  python3 scripts/clock_gate_liberty.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$${vt}_$${process}_nldm_*.lib* \
+	    --out $(CLOCK_LIBERTY)/asap7sc7p5t_SEQ_$${vt}_$${process}.lib || exit 1; \
+	done; done
+	cd $(FLOW_PROJECT) && for corner in slow typical fast; do for mode in func shift; do \
+	  report=$(CLOCK_REPORTS)/clock_$${corner}_$$mode.rpt; \
+	  { CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_SPEF=$(basename $(CLOCK_DATABASE)).spef \
+	    CLOCK_SEQUENTIAL=$(CLOCK_LIBERTY) CLOCK_PERIOD=$(CLOCK_PERIOD) CLOCK_TREE_TARGETS=$(CLOCK_TREE_TARGETS) \
+	    CLOCK_ESTIMATE=$(CLOCK_ESTIMATE) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 1 \
+	    -exit scripts/clock_report.tcl > $$report 2>&1 || echo "exit status $$?" >> $$report; } & \
+	done; done; wait
+	@cd $(FLOW_PROJECT) && failed=""; for corner in slow typical fast; do for mode in func shift; do \
+	  report=$(CLOCK_REPORTS)/clock_$${corner}_$$mode.rpt; \
+	  cat $$report; \
+	  test "$$(tail -n 1 $$report)" = "clock report $$corner $$mode: done" || failed="$$failed $$corner/$$mode"; \
+	done; done; \
+	if test -n "$$failed"; then echo "clock-report: FAIL in$$failed"; exit 1; fi
 
 # LAYOUT PICTURE
 # Drawn from the final database in OpenROAD's Python, which also loads the KLayout module.
 layout-image:
 	cd $(FLOW_PROJECT) && openroad -python -no_init -no_splash -exit \
 	  flow/layout_image.py $(ECO_RESULTS)/6_final.odb doc/images/layout.png
+
+# CLOCK TREE PICTURE
+# The designed tree of clk, from a database built with CLOCK_TREE=spine.
+CLOCK_IMAGE_DATABASE ?= $(ECO_RESULTS)/6_final.odb
+
+.PHONY: clock-image
+clock-image:
+	cd $(FLOW_PROJECT) && openroad -python -no_init -no_splash -exit \
+	  flow/clock_image.py $(CLOCK_IMAGE_DATABASE) doc/images/clock_tree.png
 
 # CI CHECK
 # The globally placed design must be fully constrained, with legal macros and every

@@ -149,6 +149,20 @@ proc split_leaf {net driver} {
   return "[llength $moved] of [llength $sinks] clock pins to [$output getName]"
 }
 
+# DESIGNED TREE
+# The designed tree (flow/clock_spine.tcl) is built and balanced on global-route
+# parasitics, so its clock cells are left as they are and the nets over the limits
+# are only reported.
+if {[$block findInst clock_root] ne "NULL"} {
+  estimate_parasitics -global_routing
+  foreach entry [clock_nets_over $buffer_limit $pin_limit] {
+    lassign $entry net driver buffer_slew pin_slew
+    utl::warn FLW 767 "[$net getName]: loads at [format %.1f $buffer_slew] ps (buffers) and\
+      [format %.1f $pin_slew] ps (clock pins) at SS, left as built."
+  }
+  return
+}
+
 set resized 0
 set split 0
 for {set round 0} {$round < 3} {incr round} {
