@@ -6,7 +6,10 @@ requirements and the plan. They worked concrete cases through the design and
 reported faults that they could show. A second reading of the plan added the
 cases marked S. The change of the power grid for the third route was reviewed
 the same way, with the requirements, the plan and the change, and gave the
-cases marked G. The plan and the interface specification carry every fix below.
+cases marked G. The designed clock distribution was reviewed the same way, with
+the requirements and the clock tree section of the physical design notes, before
+it was built, and gave the cases marked C. The plan and the interface
+specification carry every fix below.
 
 .. list-table::
    :header-rows: 1
@@ -169,6 +172,76 @@ cases marked G. The plan and the interface specification carry every fix below.
      - The track table is corrected. The busiest cut needs 518 of about 1,305
        tracks at 75% use.
      - Global route overflow on the third route
+   * - C1
+     - The stage table leaves out the wire of the three 112 um hops from the
+       pin to the half-spine nodes, and their input slews of 67 to 80 ps. On
+       the placement estimate the mean insertion comes out at 392.9 ps at SS,
+       not 307.
+     - Serious
+     - Tree buffers are SLVT, which takes about 7 ps from each of the eight
+       stages, and the tree is timed and balanced on a global route made in the
+       tree stage, which gives the spine its routed layers. The fold-back of
+       the west half is kept: any balanced tree pays for the 440 um to the east
+       end.
+     - Clock tree stage trials 2 to 7 (``runs/clock_spine_trials.rst``) and
+       ``make clock-report`` on the routed trial
+   * - C2
+     - 28 clock tree pins exceed 60 ps at SS on the estimate: spine inputs up to
+       80 ps, branches at the foot of the densest columns up to 71 ps, and every
+       SRAM tap, since the SRAM clock pin is 25 fF, which the plan left out.
+     - Serious
+     - Taps stand at the centroid of their branches, down in the channel. SRAM
+       taps are BUFx12 beside the pin, the two lower mode/head macros get theirs
+       at the pin with a feed buffer in the band, and the SRAM stubs hang on
+       SRAM nodes of their own instead of the spine nets.
+     - Clock tree stage trials, and ``make clock-report`` slew at every pin
+   * - C3
+     - Every SRAM leads by only 21.5 to 32.5 ps at FF, under the 35 ps asked
+       for. The lead counts from the late arrival, the BUFx6f turns 25 fF
+       slowly, and the lower mode/head pins hang 51 um below the band.
+     - Serious
+     - SRAM taps hang one level higher, on SRAM nodes beside the half-spine
+       nodes fed from the spine roots, and the two lower macros one level
+       higher again through their feed. Trial 7 leads by 39.2 to 62.7 ps at FF
+       on the global route.
+     - ``make clock-report`` lead check at FF
+   * - C4
+     - Three rounds of weakening cannot balance the sparse columns: columns 6,
+       8 and 10 stay 32 to 37 ps early at BUFx10, and weakening a tap changes
+       the load of its neighbours.
+     - Moderate
+     - Columns with fewer than 100 registers join a neighbour in their quarter
+       (9 trees of registers instead of 14). A weakening round is kept only if
+       it lowers the skew. In trials the one round that weakened a root raised
+       the skew and was undone.
+     - Clock tree stage trials 5 to 7
+   * - C5
+     - The resize-only rule of the 1.0 GHz revision cannot strengthen a
+       BUFx24, the largest buffer, and a stronger buffer is wider, so it needs
+       free sites beside it.
+     - Moderate
+     - None for the top levels, which are SLVT BUFx24 and can only be
+       weakened. The rounds may weaken any level and strengthen the BUFx12
+       branches and leaves. Sites are left to the legalizer, as for every
+       resized cell.
+     - The 1.0 GHz rounds on the new base
+   * - C6
+     - The column table is wrong for columns 6 and 14, and each gate's
+       registers lie in two clusters, west and east of the source address macro,
+       so a gate root at the centroid stands over the macro with 120 um nets.
+     - Minor
+     - The table is corrected. Each gate keeps one BUFx24 beside it (an ICGx1
+       reaches 70 ps of slew at 6 fF) and its tree has two BUFx24 branches,
+       one a cluster.
+     - Clock tree stage trial 7
+   * - C7
+     - Registers in different halves share only the root and trunk, so about
+       290 ps of each side is not common, not 220, and a scan slab that
+       straddles the middle needs hold buffers on those links.
+     - Minor
+     - The figure is corrected. Hold is repaired by the flow as before, and
+       the hold buffer count is reported.
+     - Sign-off ``slack`` hold in both modes
 
 Runs for the findings
 ---------------------
