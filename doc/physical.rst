@@ -388,24 +388,33 @@ Clock tree
 The core clock ``clk`` drives 7,749 registers, 8 clock gates and 14 SRAM clock
 pins. It enters on the west edge at the north-west corner, and its registers are
 spread unevenly along the 450 um of the strip. The select channel and the walk
-channel at the east end hold over half of them, and two stretches of abutted
-macros hold none. The 2,072 registers behind the 8 clock gates of the walk
-contexts lie between x = 231 and 394 um. We distribute the clock with a designed
-tree of four parts, so that every register sees the same number of buffer stages
-and nearly the same wire: a driven trunk from the pin, a balanced spine along
-the band above the macros, 16 taps at an even pitch, and a local tree under each
-tap. The flow builds it with ``flow/clock_spine.tcl`` when ``CLOCK_TREE=spine``
-is set, and release 1.3's stock tree (below) otherwise.
+channel at the east end hold over half of them, and the band over the abutted
+way-0 macros holds none. The 2,072 registers behind the 8 clock gates of the walk
+contexts lie in two clusters, x = 231 to 300 um and 340 to 394 um, either side of
+the source address macro. We distribute the clock with a designed tree of four
+parts, so that every register sees the same number of buffer stages and nearly
+the same wire: a driven trunk from the pin, a balanced spine along the band above
+the macros, taps on an even pitch, and a local tree under each tap. The flow
+builds it with ``flow/clock_spine.tcl`` when ``CLOCK_TREE=spine`` is set, and
+release 1.3's stock tree (below) otherwise. The plan below is the one built by
+trial 12 of ``runs/clock_spine_trials.rst``; the first plan, as reviewed in the
+Design review (cases C1 to C7), put the spine roots at the middle with 113 um
+nets, which the extraction of trial 7 showed too slow.
+
+Every register reaches the pin through nine buffers, so the insertion delay is
+that of about 400 um of buffered wire to the quarter nodes plus three local
+stages. In LVT the tree came out at 384 ps at SS on the global route (trial 2),
+over the 350 ps aimed at, so every tree buffer is SLVT but the APB root and the
+two SRAM feeds: 537 SLVT cells, about 1% of the block, against the cap of 35%.
+The tree has 540 buffers and 135.9 um2 of cell area, against the stock tree's
+991 buffers and 214.0 um2 in release 1.3.
 
 Trunk and spine
 ~~~~~~~~~~~~~~~
 
-All trunk and spine buffers stand in the band above the macros (y = 87.2 to
+The trunk and spine buffers stand in the band above the macros (y = 87.2 to
 103.7 um), on one line at y = 95 um, since the band is the only row area that
-runs the whole length. Their nets run along the strip on M6, which is the only
-layer along the strip over the macros, and they add at most four nets at any
-cut, or 12 of the 256 M6 tracks in the band with a rule of double width and
-spacing. That is under 1% of the cut budget above.
+runs the whole length. Their nets run along the band on M4.
 
 .. list-table::
    :header-rows: 1
@@ -414,49 +423,77 @@ spacing. That is under 1% of the cut budget above.
      - Buffers
      - Position x (um)
      - Drives
-     - Longest wire (um)
+     - Net
    * - Root ``clock_root``
      - 1 BUFx24
      - 3, beside the pin
      - the trunk buffer
-     - 112
+     - 114 um, one load
    * - Trunk ``clock_trunk``
      - 1 BUFx24
-     - 115
-     - both spine roots
-     - 112
-   * - Spine roots ``clock_spine_0_*``
-     - 2 BUFx24 (west, east)
+     - 114
+     - the centre buffer
+     - 113 um, one load
+   * - Centre ``clock_spine_0``
+     - 1 BUFx24
      - 227
-     - one half-spine node each, and the east one the gate driver
-     - 113
+     - both spine roots, the SRAM nodes of the two middle quarters and the
+       feeds of the two lower mode/head macros
+     - 57 um each way
+   * - Spine roots ``clock_spine_0_west``, ``clock_spine_0_east``
+     - 2 BUFx24
+     - 171, 284
+     - the half-spine node and the outer quarter's SRAM node of their half,
+       and in the east the gate driver
+     - 57 um
    * - Half-spine nodes ``clock_spine_1_*``
      - 2 BUFx24
-     - 115, 340
+     - 114, 341
      - two quarter nodes each
-     - 56
-   * - Gate driver ``clock_gate_driver``
-     - 1 BUFx16f
-     - 323
-     - the 8 clock gates
-     - 10
+     - 57 um each way
    * - Quarter nodes ``clock_spine_2_*``
      - 4 BUFx24
-     - 58, 171, 284, 396
-     - up to four taps each and the SRAM taps of their quarter
-     - 42
+     - 57, 171, 284, 398
+     - the taps of their quarter
+     - to the taps, up to 60 um along and 55 um down
    * - Taps ``clock_tap_*``
-     - up to 16 BUFx24
-     - 16.2 + 28.16 k
+     - 9 BUFx24
+     - at the centroid of their branches, in columns 1, 3, 5, 6, 7, 9, 11, 12
+       and 13
      - the branches of their column
-     - 100 (down the column)
+     - over half the column
 
-The spine is a binary tree along one axis. Every quarter node lies exactly
-112.6 um of wire and five stages from the pin, and each tap at most 42 um from
-its quarter node. The 16 taps sit at the centres of 16 columns of equal width
-(28.16 um). A column with fewer registers than one leaf holds (24) joins the
-nearest column of its quarter, and a column with no register gets no tap
-(the column over the abutted way-0 macros has none).
+Every quarter node's input lies five buffers and about 397 um of band wire from
+the pin. The first
+plan fed the spine roots from the trunk at the middle, so that their nets ran
+113 um back to the half-spine nodes with the SRAM nodes and feeds on them. In
+trial 7's extraction those nets read 97 and 148.5 ps of slew at SS, and the
+west half arrived 17 to 20 ps after the east. Here no net below the trunk
+reaches more than 57 um from its driver, and the two 114 um nets of the root and
+the trunk carry one load each (47.2 ps of slew on the root's net in trial 7).
+The centre buffer splits the halves at the middle, so both halves see the same
+wire.
+
+These nets, and those of the SRAM nodes and the gate roots, are routed with
+double spacing, which takes 38% off their capacitance in the extraction (0.113
+against 0.182 fF/um on M4 in trial 7). A double width as well would break the
+rectangles-only rule of M4 and M5 where the wire meets a via: trial 7's route
+left 18 such violations on those nets and trial 9's 30 after 1 h 46 min, while
+trial 12 routed clean in 7 iterations and 25 minutes. The band carries at most 11 of these nets at any cut
+(x = 285 um, with the 8 gate root nets), about 22 of its 343 M4 tracks. The
+global-route estimate counts spacing as nothing and double width as half the
+resistance, which the extraction does not (23.0 against 21.8 Ohm/um on M4). With
+double width and spacing the estimate and the extraction agreed on the root's
+net (47.2 ps of slew at SS, trial 7); with double spacing alone the estimate
+read that net at 76.6 ps and the mean insertion 70 ps later (trial 8). So the
+tree stage times and balances the tree with double width and spacing on its
+global route, and gives the nets the rule of double spacing alone before it
+writes the database. The strip is cut into 16 columns of 28.16 um, one under each slot of
+the tap pitch. A column with fewer than 100 registers joins the nearest column
+of its quarter, since its tree would arrive 20 ps or more early even with the
+weakest tap. On the released placement that leaves 9 taps. A tap stands at the
+centroid of its branches, down in the channel where its column has one, so that
+its own net reaches the branches over half the column's height.
 
 Local trees
 ~~~~~~~~~~~
@@ -465,144 +502,184 @@ Under each tap the registers of its column are split by recursive bisection:
 the set is cut at the median of its wider side until each part holds at most
 24 registers, and each part gets a leaf buffer at its centroid. The leaves are
 split the same way into groups of at most 8, and each group gets a branch buffer
-at its centroid, which the tap drives. Every register therefore sits three
-stages below its quarter node (tap, branch, leaf). Bisection gives compact leaves
-of equal size, and the order of the cut (coordinate, then instance name) is the
-same in every build.
+at its centroid. Every register therefore sits three stages below its quarter
+node (tap, branch, leaf). Bisection gives compact leaves of equal size, and the
+order of the cut (coordinate, then instance name) is the same in every build.
 
 .. list-table::
    :header-rows: 1
 
-   * - Column
-     - Registers (release 1.3 placement)
+   * - Tap
+     - Columns
+     - Registers (released placement)
      - Leaves
      - Branches
-   * - Densest, x = 340 to 368 (walk channel)
+   * - 12 (walk channel)
+     - 12
      - 1,278
      - 64
      - 8
-   * - Select channel, x = 143 to 171
-     - 1,171
+   * - 5 (select channel)
+     - 4, 5
+     - 1,207
      - 64
      - 8
-   * - Typical channel
-     - 260 to 600
-     - 16 to 32
-     - 2 to 4
-   * - Band only, over the macros
-     - 36 to 99
-     - 2 to 4
-     - 1
+   * - 7, 9, 11, 13
+     - 7; 8 to 10; 11; 13 to 15
+     - 572 to 603
+     - 32
+     - 4
+   * - 1, 3, 6
+     - 0, 1; 3; 6
+     - 204 to 362
+     - 16
+     - 2
 
 Leaves and branches are BUFx12. A leaf drives 24 clock pins of 0.46 fF and about
-60 um of wire, 22 fF in all, which a BUFx12 turns in 32 ps at SS. A branch drives
-8 leaf inputs and about 80 um, 24 fF. A tap drives 8 branches down a column
-100 um tall, about 160 um of wire and 38 fF, which a BUFx24 turns in 36 ps.
-Every net of the tree is held to about 45 ps of slew at SS on the placement
-estimate, so that routing, which lengthened some clock nets of release 1.3 to
-twice their estimate, leaves room under the limit of 60 ps.
+60 um of wire, 21 fF in all. A branch drives 8 leaf inputs of 1.16 fF and up to
+70 um. A tap drives up to 8 branches over half a column.
 
 Clock gates
 ~~~~~~~~~~~
 
-The 8 walk-context clock gates (ICGx1) move to the centroid of their 259
-registers each, about x = 323 um, and stand in the band beside the gate driver,
-which hangs on the east spine root's net beside the east half-spine node. Each gate drives one BUFx24 beside it (``clock_gate_root_*``),
-since an ICGx1 turns 40 fF in 130 ps, and that buffer drives the branches of
-the gate's own local tree, built as above from its 259 registers. A gated
-register therefore sees gate driver, gate, gate root, branch and leaf after the
-east spine root, and a free one half-spine node, quarter node, tap, branch and
-leaf. The gate driver stands in for the half-spine node, the gate for the
-quarter node and the gate root for the tap. The move
-lengthens each enable by about 80 um; the enables had 141 to 187 ps of
+The 8 walk-context clock gates (ICGx1) move into the band at the centroid of
+their registers along the strip, 4 um apart, about x = 309 to 337 um. An ICGx1
+reaches 70 ps of slew at 6 fF, so each gate drives only one BUFx24 beside it
+(``clock_gate_root_*``), whose net has the double spacing too. That buffer drives
+two BUFx24 branches of at most 8 leaves, one for each cluster of the gate's 259
+registers. The gate driver (``clock_gate_driver``, BUFx16f) stands among the
+gates and hangs on the east spine root's net, at the level of the east
+half-spine node. A gated register therefore sees gate driver, gate, gate root,
+branch and leaf after the east spine root, and a free one half-spine node,
+quarter node, tap, branch and leaf. The enables had 141 to 187 ps of
 clock-gating setup slack at SS in release 1.3.
 
 SRAM clock branches
 ~~~~~~~~~~~~~~~~~~~
 
-Each SRAM clock pin gets a tap of its own (``clock_sram_tap_*``, BUFx6f) in the
-band above its clock pin, fed from the nearest quarter node's net. The SRAM then
-skips the tap, branch and leaf stages of the registers, which gives it a lead of
-about 85 ps at SS and 50 ps at FF. The two lower mode/head macros, whose clock
-pins lie 50 um below the band, and any macro whose lead comes out under 40 ps at
-FF on the placement estimate, hang on the half-spine net instead, which adds the
-quarter node's stage to the lead. The leads must stay between 40 and 85 ps at FF
-on the placement estimate and at least 35 ps on the final database, as before,
-which covers the macros' 50 ps of hold at every corner.
+An SRAM clock pin is 25 fF. Each gets a BUFx12 (``clock_sram_tap_*``) beside
+the macro edge that carries the pin, in the band above it, fed from the SRAM node
+of its quarter (``clock_sram_node_*``, BUFx24). An SRAM tap is two buffers from
+its node and a register four from the half-spine node, so a node at the level of
+the half-spine node leads by two stages less their wire. The nodes of the two
+middle quarters hang on the centre buffer's net, a level earlier, and those of
+the outer quarters on the spine roots' nets, at the level of the half-spine
+nodes, since the outer quarters' macros lie beyond the centre's 57 um. A node
+stands at the point of its feeding net nearest to the centroid of its taps, so
+that its own net is short. The two lower mode/head macros have their clock pins
+42 um below the band, so their taps stand beside the pins, fed by a BUFx12 in the
+band that hangs on the centre buffer's net (``clock_sram_feed_*``). A tap that
+leads by more than 85 ps at FF would move down to its quarter node's net. The
+leads must be at least 35 ps at FF on the final database, which covers the
+macros' 50 ps of hold at every corner.
 
 APB clock
 ~~~~~~~~~
 
 ``apb_clk`` has 82 sinks in the APB channel at the west end. A BUFx12 beside its
-pin drives leaves built by the same bisection, two stages in all.
+pin drives four leaves built by the same bisection.
 
 Balance and budget
 ~~~~~~~~~~~~~~~~~~
 
-After the tree is built and legalized, the flow times it on the placement
-estimate at SS and compares the mean register arrival under each tap and each
-gate root with the latest of them. A local tree that arrives more than 5 ps early
-gets a weaker tap or gate root (BUFx24, BUFx16f, BUFx12, BUFx10 in that order),
-as long as the slew it drives stays under 45 ps. Three rounds are run. The
-port registers must then lie within 5% of the period of their mean arrival, and
-one more than 20 ps early at SS gets a BUFx2 at its clock pin, as in release 1.3.
-No clock cell is changed after this stage. The global route hook reports clock
-nets over the limits and leaves them, and any clock edit that the base ECO's
-guards (register clock pins over 70 ps, SRAM taps that lead too little) still
-make is reported and listed with its cause.
+The tree stage builds the tree, legalizes it and runs a global route of its own,
+so that the tree is timed on the layers and detours that the router gives its
+nets. It then compares the mean register latency under each tap and gate with
+the mean of all registers. A tree more than 10 ps early gets a weaker root, if
+the slew it drives stays under 35 ps, and the round is kept only if the skew
+falls. Branches are not resized, since a stronger branch loads its tap and made
+the whole column later in trials. The port registers must lie within 5% of the
+period of their mean arrival, and one more than 20 ps early gets a BUFx2 at its
+clock pin. No clock cell is changed after this stage. The global route hook
+leaves the tree alone, and the base ECO's clock guards match only the stock
+tree's cells.
 
-Stage delays at SS and FF are read from the Liberty tables at the loads above,
-with the wire on M5 (19 ohm/um and 0.17 fF/um).
+The budget below is read on trial 12's final-stage database, before the base
+ECO, with its extracted SPEF: each stage's buffer, from input to output, and the
+wire to the next stage's input.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - SS (ps)
-     - FF (ps)
-   * - Port and root
-     - 47
-     - 28
-   * - Trunk
-     - 37
-     - 22
-   * - Spine root
-     - 37
-     - 22
-   * - Half-spine node
-     - 38
-     - 23
-   * - Quarter node
-     - 36
-     - 22
-   * - Tap
-     - 40
-     - 24
-   * - Branch
-     - 36
-     - 21
-   * - Leaf
-     - 36
-     - 21
-   * - Register insertion delay
-     - about 307
-     - about 183
+     - Buffer SS (ps)
+     - Wire to the next, SS (ps)
+     - Buffer FF (ps)
+     - Wire to the next, FF (ps)
+   * - Pin to the root's input
+     -
+     - 10.4
+     -
+     - 5.9
+   * - Root, BUFx24
+     - 25.6
+     - 11.0
+     - 15.9
+     - 11.2
+   * - Trunk, BUFx24
+     - 28.1
+     - 18.9
+     - 18.9
+     - 19.1
+   * - Centre, BUFx24
+     - 34.3
+     - 13.8
+     - 22.4
+     - 14.5
+   * - West spine root, BUFx24
+     - 30.5
+     - 8.5
+     - 20.2
+     - 8.8
+   * - West half-spine node, BUFx24
+     - 28.1
+     - 5.7
+     - 18.8
+     - 5.8
+   * - Quarter node 0, BUFx24
+     - 26.1
+     - 12.7
+     - 17.3
+     - 13.1
+   * - Tap 1, BUFx24
+     - 29.2
+     - 1.0
+     - 19.7
+     - 1.2
+   * - Branch, BUFx12
+     - 28.1
+     - 2.4
+     - 17.6
+     - 2.5
+   * - Leaf, BUFx12
+     - 28.5
+     - 1.0
+     - 17.6
+     - 1.2
+   * - Register clock pin (late arrival)
+     - 343.9
+     -
+     - 251.7
+     -
 
-The target is a mean insertion of at most 350 ps at SS and a skew of at most
-60 ps over all ``clk`` registers. The skew budget at SS is 10 ps between quarter
-nodes and taps, 10 ps between local trees after balancing, 25 ps inside a local
-tree (branches and leaves of different load and wire) and 10 ps between gated
-and free registers, with 5 ps for routing. The parts do not all line up on one
-register, and we expect about 45 ps at SS and 30 ps at FF. ``make clock-report``
-measures both on the final database, with the slew at every pin of the tree in
-both modes, and fails where a target is missed once ``CLOCK_TREE=spine`` is the
-flow.
+The figures are late arrivals, with the 5% derate, on the path to
+``u_way0.key_stage[23]`` under tap 1 at the west end. On the path to
+``u_result.out_word[23]`` under tap 12 in the east the register reads 354.2 ps
+at SS, and on a gated register under gate 3, 349.3 ps. Over all registers, midway
+between early and late, the mean is 326.2 ps at SS and 236.0 ps at FF, and the
+skew 29.0 ps and 29.1 ps. The wire of the two 114 um nets costs 11 and 19 ps at
+both corners, as wire does, while the buffers run 35% faster at FF.
 
-Two registers in the same column share everything down to their tap, and two
-registers in different halves share only the root and the trunk, about 85 ps at
-SS, so that the 5% derate is taken on at most about 220 ps of each side. The 1.0 GHz revision may only
-resize clock buffers in place, so every level keeps a stronger and a weaker size
-of the same footprint class on hand.
+The targets are a mean insertion of at most 350 ps at SS and a skew of at most
+60 ps over all ``clk`` registers, and 60 ps of slew at every pin of the tree at
+SS in both modes. ``make clock-report`` measures them on the final database and
+fails where one is missed once ``CLOCK_TREE=spine`` is the flow.
+
+Two registers in the same column share everything down to their tap. Two
+registers in different halves share the root, the trunk and the centre buffer,
+128.3 ps at SS (late), so that about 215 to 225 ps of each side is not common and
+takes the 5% derate. The 1.0 GHz revision may only resize clock buffers in place, and
+the BUFx24 levels can only be weakened there.
 
 Stock tree of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~

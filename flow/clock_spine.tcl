@@ -172,22 +172,29 @@ set registers [lsort -index 0 $registers]
 utl::info FLW 801 "clk: [llength $registers] registers, [llength $gates] clock gates, [llength $srams] SRAMs."
 
 # TRUNK
-# The root stands beside the pin, and one trunk buffer halfway to the middle of the
-# strip feeds the two spine roots there.
+# The root stands beside the pin, and one trunk buffer at a quarter of the strip
+# drives the spine's centre buffer in the middle. Each of the two nets is 114 um
+# long with one load; the root's net read 47.2 ps of slew at SS in the extraction
+# of trial 7, while a 113 um net with five loads reached 148 ps.
 set middle [expr {($core_x0 + $core_x1) / 2}]
+set quarter [expr {($core_x1 - $core_x0) / 4}]
+set eighth [expr {$quarter / 2}]
 foreach iterm [$clock_net getITerms] {
   $iterm disconnect
 }
 set root [clock_buffer clock_root BUFx24_ASAP7_75t_SL $clock_net [expr {$core_x0 + 1.0}] $spine_y]
-set trunk [clock_buffer clock_trunk BUFx24_ASAP7_75t_SL [output_net $root] [expr {($core_x0 + $middle) / 2}] $spine_y]
+set trunk [clock_buffer clock_trunk BUFx24_ASAP7_75t_SL [output_net $root] [expr {$core_x0 + $quarter}] $spine_y]
 
 # SPINE
-# A binary tree along the strip: spine roots at the middle, half-spine nodes at the
-# quarters and quarter nodes at the eighths, each node in the middle of the part
-# that it serves.
-set quarter [expr {($core_x1 - $core_x0) / 4}]
-set spine_west [clock_buffer clock_spine_0_west BUFx24_ASAP7_75t_SL [output_net $trunk] [expr {$middle - 1.0}] $spine_y]
-set spine_east [clock_buffer clock_spine_0_east BUFx24_ASAP7_75t_SL [output_net $trunk] [expr {$middle + 1.0}] $spine_y]
+# A binary tree along the strip: the centre buffer in the middle, spine roots an
+# eighth out on each side, half-spine nodes at the quarters and quarter nodes at
+# the eighths, each node in the middle of the part that it serves. No spine net
+# reaches more than an eighth (57 um) to either side of its driver.
+set centre [clock_buffer clock_spine_0 BUFx24_ASAP7_75t_SL [output_net $trunk] $middle $spine_y]
+set spine_west [clock_buffer clock_spine_0_west BUFx24_ASAP7_75t_SL [output_net $centre] \
+                  [expr {$middle - $eighth}] $spine_y]
+set spine_east [clock_buffer clock_spine_0_east BUFx24_ASAP7_75t_SL [output_net $centre] \
+                  [expr {$middle + $eighth}] $spine_y]
 set half_nodes [list \
   [clock_buffer clock_spine_1_west BUFx24_ASAP7_75t_SL [output_net $spine_west] [expr {$core_x0 + $quarter}] $spine_y] \
   [clock_buffer clock_spine_1_east BUFx24_ASAP7_75t_SL [output_net $spine_east] [expr {$core_x0 + 3 * $quarter}] $spine_y]]
@@ -197,7 +204,8 @@ for {set index 0} {$index < 4} {incr index} {
   lappend quarter_nodes [clock_buffer clock_spine_2_$index BUFx24_ASAP7_75t_SL $feed \
                            [expr {$core_x0 + ($index + 0.5) * $quarter}] $spine_y]
 }
-set spine_nets [lmap inst [concat [list $root $trunk $spine_west $spine_east] $half_nodes $quarter_nodes] {output_net $inst}]
+set spine_nets [lmap inst [concat [list $root $trunk $centre $spine_west $spine_east] $half_nodes $quarter_nodes] \
+                  {output_net $inst}]
 
 # COLUMNS
 # Each register falls in the column under its clock pin. A column with fewer than
@@ -251,8 +259,9 @@ foreach column [lsort -integer [dict keys $column_sinks]] {
 # registers of a gate lie in two clusters, west and east of the source address
 # macro, so its tree has two BUFx24 branches of at most 8 leaves. The 8 gates stand
 # 4 um apart, so that each keeps its buffer beside it. The gate driver hangs on the
-# east spine root's net beside the east half-spine node.
+# east spine root's net, at the level of the east half-spine node.
 set gate_x {}
+set gate_root_nets {}
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   set sinks {}
@@ -271,6 +280,7 @@ foreach gate $gates {
     [lindex $sink 3] disconnect
   }
   set gate_root [clock_buffer clock_gate_root_$index BUFx24_ASAP7_75t_SL $gated_net $x [expr {$spine_y - 3.5}]]
+  lappend gate_root_nets [output_net $gate_root]
   dict set trees gate_$index [local_tree gate_$index [output_net $gate_root] $sinks $branch_cap BUFx24_ASAP7_75t_SL]
   dict set tree_roots gate_$index $gate_root
 }
@@ -285,42 +295,75 @@ foreach gate $gates {
 # that carries the pin, which faces a channel. A tap in the band hangs on a spine
 # net chosen for its lead: the quarter nodes' nets (level 0) or the SRAM nodes'
 # nets (level 1), where every tap starts. A pin far below the band gets its
-# tap beside it, fed by a BUFx12 in the band from the spine root's net (level 2),
-# which lies over it and carries no other stub.
-# The half-spine level feeds the SRAM taps through SRAM nodes of its own, one for
-# the macros of each quarter, beside the half-spine nodes and fed like them, so that
-# the SRAM stubs load neither the quarter nodes' nets nor one long net.
+# tap beside it, fed by a BUFx12 in the band from the centre buffer's net (level 2).
+# Each quarter's taps in the band hang on an SRAM node of their own, so that the
+# SRAM stubs load neither the quarter nodes' nets nor one long net. The nodes of
+# the two middle quarters hang on the centre buffer's net, a level before the
+# half-spine nodes, and those of the outer quarters on the spine roots' nets, at
+# the level of the half-spine nodes: an SRAM tap is two buffers from its node and a
+# register four from the half-spine node, and the outer quarters' macros lie
+# beyond the reach of the centre's net. A node or feed stands at the point of its
+# feeding net's span nearest to the centroid of its loads.
 set band_y [expr {$spine_y - 6.0}]
-set sram_nodes {}
-for {set index 0} {$index < 4} {incr index} {
-  set feed [output_net [expr {$index < 2 ? $spine_west : $spine_east}]]
-  set x [expr {$core_x0 + (2 * ($index / 2) + 1) * $quarter}]
-  lappend sram_nodes [clock_buffer clock_sram_node_$index BUFx24_ASAP7_75t_SL $feed $x [expr {$spine_y + 2.0}]]
+set node_feeds [list \
+  [list $spine_west [expr {$core_x0 + $quarter}] [expr {$middle - $eighth}]] \
+  [list $centre [expr {$middle - $eighth}] [expr {$middle - 1.0}]] \
+  [list $centre [expr {$middle + 1.0}] [expr {$middle + $eighth}]] \
+  [list $spine_east [expr {$middle + $eighth}] [expr {$core_x0 + 3 * $quarter}]]]
+proc clamp {x low high} {
+  return [expr {min($high, max($low, $x))}]
 }
-proc spine_feed {level x} {
-  global core_x0 quarter quarter_nodes sram_nodes spine_west spine_east middle
-  set index [expr {min(3, max(0, int(($x - $core_x0) / $quarter)))}]
-  switch $level {
-    0 { return [output_net [lindex $quarter_nodes $index]] }
-    1 { return [output_net [lindex $sram_nodes $index]] }
-    default { return [output_net [expr {$x < $middle ? $spine_west : $spine_east}]] }
-  }
+proc quarter_of {x} {
+  global core_x0 quarter
+  return [expr {min(3, max(0, int(($x - $core_x0) / $quarter)))}]
 }
-set sram_taps {}
-set sram_levels {}
+set sram_pins {}
 foreach sram $srams {
-  set index [lsearch $srams $sram]
   set iterm [$sram findITerm clk]
   lassign [sink_of $iterm] name pin_x pin_y
   set box [$sram getBBox]
   set side [expr {abs($pin_x * $dbu - [$box xMin]) < abs($pin_x * $dbu - [$box xMax]) ? -1.0 : 1.0}]
-  set tap_x [expr {$pin_x + $side * 3.5}]
-  if {$pin_y < $band_y - 20.0} {
-    set feed [clock_buffer clock_sram_feed_$index BUFx12_ASAP7_75t_L [spine_feed 2 $pin_x] $tap_x $band_y]
+  lappend sram_pins [list $sram $iterm [expr {$pin_x + $side * 3.5}] $pin_y [expr {$pin_y < $band_y - 20.0}]]
+}
+set sram_nodes [dict create]
+for {set index 0} {$index < 4} {incr index} {
+  set points {}
+  foreach entry $sram_pins {
+    lassign $entry sram iterm tap_x pin_y below
+    if {!$below && [quarter_of $tap_x] == $index} {
+      lappend points [list {} $tap_x $pin_y]
+    }
+  }
+  if {![llength $points]} {
+    continue
+  }
+  lassign [lindex $node_feeds $index] driver low high
+  set x [clamp [lindex [centroid $points] 0] $low $high]
+  dict set sram_nodes $index [clock_buffer clock_sram_node_$index BUFx24_ASAP7_75t_SL [output_net $driver] \
+                                $x [expr {$spine_y + 2.0}]]
+}
+proc spine_feed {level x} {
+  global quarter_nodes sram_nodes centre
+  set index [quarter_of $x]
+  switch $level {
+    0 { return [output_net [lindex $quarter_nodes $index]] }
+    1 { return [output_net [dict get $sram_nodes $index]] }
+    default { return [output_net $centre] }
+  }
+}
+set sram_taps {}
+set sram_levels {}
+foreach entry $sram_pins {
+  lassign $entry sram iterm tap_x pin_y below
+  set index [lsearch $srams $sram]
+  if {$below} {
+    set span [lindex $node_feeds [expr {$tap_x < $middle ? 1 : 2}]]
+    set feed [clock_buffer clock_sram_feed_$index BUFx12_ASAP7_75t_L [spine_feed 2 $tap_x] \
+                [clamp $tap_x [lindex $span 1] [lindex $span 2]] $band_y]
     set tap [clock_buffer clock_sram_tap_$index BUFx12_ASAP7_75t_SL [output_net $feed] $tap_x $pin_y]
     dict set sram_levels [$sram getName] 2
   } else {
-    set tap [clock_buffer clock_sram_tap_$index BUFx12_ASAP7_75t_SL [spine_feed 1 $pin_x] $tap_x $band_y]
+    set tap [clock_buffer clock_sram_tap_$index BUFx12_ASAP7_75t_SL [spine_feed 1 $tap_x] $tap_x $band_y]
     dict set sram_levels [$sram getName] 1
   }
   $iterm connect [output_net $tap]
@@ -339,12 +382,24 @@ set apb_root [clock_buffer clock_apb_root BUFx12_ASAP7_75t_L $apb_net [expr {$co
                 [expr {double([[$apb_pin getBBox] yMin]) / $dbu}]]
 local_tree apb [output_net $apb_root] [lsort -index 0 $apb_sinks] 0
 
-# WIRE RULE
-# The trunk and spine nets run long along the strip, so they get double width and
-# spacing on the clock layers.
-create_ndr -name clock_spine -spacing {M4:M7 *2} -width {M4:M7 *2}
-foreach net [concat $spine_nets [lmap node $sram_nodes {output_net $node}]] {
-  assign_ndr -ndr clock_spine -net [$net getName]
+# WIRE RULES
+# The trunk, spine, SRAM node and gate root nets run long along the strip, so they
+# are routed with double spacing on the clock layers, which takes 38% off their
+# capacitance in the extraction (0.113 against 0.182 fF/um on M4 in trial 7).
+# The global-route estimate counts spacing as nothing and width as a lower
+# resistance, which the extraction does not (23.0 against 21.8 Ohm/um on M4 for
+# double and single width): with double width and spacing the estimate and the
+# extraction agreed on the root's net (47.2 ps of slew at SS, trial 7), with
+# double spacing alone the estimate read that net at 76.6 ps (trial 8). So the
+# tree is timed and balanced on a global route with double width and spacing,
+# and the nets then take the rule of double spacing alone, which the router can
+# draw: a double-width wire breaks the rectangles-only rule of M4 and M5 where it
+# meets a via (18 violations left on those nets by trial 7's route).
+set long_nets [concat $spine_nets [lmap node [dict values $sram_nodes] {output_net $node}] $gate_root_nets]
+create_ndr -name clock_spine_timing -spacing {M4:M7 *2} -width {M4:M7 *2}
+create_ndr -name clock_spine -spacing {M4:M7 *2}
+foreach net $long_nets {
+  assign_ndr -ndr clock_spine_timing -net [$net getName]
 }
 
 # LEGALIZATION
@@ -500,6 +555,12 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
+# The SDC is read again on the global route's parasitics: its port delays refer to
+# the register whose clock arrives nearest the mean, which the first reading chose
+# with no wire parasitics (an APB register at the west end in trial 10, where the
+# repair below then met 1,963 hold misses and added 2,948 hold buffers).
+read_sdc $::env(FLOW_SDC)
+
 # TREE REPORT
 sta::worst_slack_cmd max
 set latencies [register_latencies]
@@ -597,6 +658,11 @@ foreach name [lsort [dict keys $port_registers]] {
 utl::info FLW 808 "[dict size $port_registers] port registers, mean [format %.1f $port_mean] ps at SS,\
   [format %.1f [expr {[tcl::mathfunc::max {*}[dict values $port_registers]] - [tcl::mathfunc::min {*}[dict values $port_registers]]}]] ps\
   apart, $delayed delayed."
+
+# The rule that the router draws.
+foreach net $long_nets {
+  assign_ndr -ndr clock_spine -net [$net getName]
+}
 
 # TIMING REPAIR
 # Repair runs on the placement estimate, as in the rest of the flow, with clock

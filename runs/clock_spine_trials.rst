@@ -87,9 +87,219 @@ What decided each step:
   tree's stage of build F; the port registers lie 22.1 ps apart at SS and none
   needed a delay buffer.
 
-Left open after trial 7: 16 clock nets read over 45 ps of slew at SS on the
-tree stage's global route, the spine roots' nets at 74.5 and 81.5 ps, the
+Left open after trial 7 on the tree stage's global route: 16 clock nets read
+over 45 ps of slew at SS, the spine roots' nets at 74.5 and 81.5 ps, the
 trunk's at 58.3 ps, the gate roots' up to 56.3 ps and one gate leaf at 59.5 ps.
-Whether the global-route estimate counts the double width that the trunk and
-spine nets are given was not checked; the routed and extracted trial below is
-the measure.
+
+Trial 7 routed
+--------------
+
+Trial 7's tree was taken through global route, detailed route, the final stage
+and the base ECO stage (``make eco CLOCK_TREE=spine``, 8 threads, 96 minutes
+after the tree stage) and measured with ``make clock-report`` on the final
+database and its extracted SPEF. The global route had no overflow and the
+global route hook made no clock edit (no FLW-0767).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Mean register insertion (ps)
+     - 340.2
+     - 285.8
+     - 258.2
+   * - Register skew (ps)
+     - 45.5
+     - 48.1
+     - 50.5
+   * - Port register skew (ps)
+     - 39.5
+     - 41.7
+     - 43.6
+   * - SRAM lead, least and most (ps)
+     - 32.0 to 78.9
+     - not read
+     - 10.5 to 54.8
+   * - Worst clock tree slew (ps), 14 pins over 60
+     - 148.5
+     - 151.4
+     - 158.8
+
+The mean and the skew meet the targets. ``make clock-report`` fails on the
+slew at SS in both modes and on the SRAM leads at FF, where 7 of the 14 pins
+lead the mean register arrival by less than 35 ps. The worst setup path at SS
+(``u_way3.key_e2[71]`` to ``u_select.member_e3[22]``, 44.0 ps) loses 65.9 ps to
+its skew term.
+
+What the extraction showed:
+
+- The 14 slow pins are the loads of the trunk's net (86 ps), the two spine
+  roots' nets (148.5 ps west, 97.2 ps east) and the second SRAM node's net
+  (82.7 ps). Each runs about 113 um along the band on M4. The west spine root's
+  net carries five loads: the half-spine node, two SRAM nodes and two SRAM feeds.
+- The stage's global-route estimate read these nets at about half of the
+  extracted slew (81.5 against 148.5 ps on the west spine root), while the
+  gate roots' nets, without the wire rule, agreed within 3 ps (55.9 against
+  58.2 ps). Over the nets of this database whose wire lies at least 93% on one
+  layer, the extraction gives 21.8 Ohm/um on single-width M4 and 23.0 Ohm/um on
+  the double-width, double-spacing nets, and 0.182 against 0.113 fF/um: the
+  double width brings no lower resistance in the extraction, and the double
+  spacing takes 38% off the capacitance.
+- The slow west spine net made the west half 17 ps later than the east at the
+  half-spine nodes (192.6 against 175.3 ps at SS) and 20 ps later at the
+  quarter nodes, most of the 45.5 ps of skew. The wire of the 113 um hops took
+  15 to 49 ps each at SS and 16 to 52 ps at FF, so the hops do not shrink at FF
+  as the buffers do.
+- The second SRAM node stood at the west half-spine node (x = 115 um) and drove
+  taps up to x = 221 um over 105 um of wire. All 7 SRAM leads under 35 ps at FF
+  hang on the two west SRAM nodes: way-0 age and key and way-1 key on the first
+  (26.5 to 32.5 ps), way-1 and way-3 mode/head and way-2 age and key on the
+  second (10.5 to 28.3 ps).
+
+
+Trials 8 to 10: short spine nets
+--------------------------------
+
+From trial 8 no spine net reaches more than an eighth of the strip (57 um) from
+its driver, except the root's. Each SRAM node stands at the point of its feeding
+net nearest to the centroid of its taps, and the gate root nets take the wire
+rule too. Trials 8 to 10 ran the tree stage on the same placement; the figures
+are those of the stage's own global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Mean SS (ps)
+     - Skew SS / FF (ps)
+     - SRAM lead FF (ps)
+     - Clock nets over 45 ps
+     - Hold buffers in the stage
+   * - 8
+     - A second trunk buffer at 171 um and a repeater an eighth out from each
+       spine root (ten buffers from the pin to a register), SRAM nodes of the
+       middle quarters on the spine roots' nets; double spacing only
+     - 400.3
+     - 40.7 / 42.4
+     - 7.2 to 92.0, after 7 taps moved to the quarter nodes
+     - 18 (root's net 76.6 ps)
+     - 1,209
+   * - 9
+     - Trial 8 with double width and spacing again
+     - 353.5
+     - 31.2 / 27.2
+     - 46.5 to 83.4
+     - 4 (at most 48.1 ps)
+     - 1,197
+   * - 10
+     - One trunk buffer at 114 um driving a centre buffer in the middle, whose
+       net feeds spine roots at 171 and 284 um (nine buffers); SRAM nodes of the
+       middle quarters and the two SRAM feeds on the centre's net
+     - 342.8
+     - 32.1 / 27.9
+     - 47.2 to 84.1
+     - 5 (trunk's net 50.6 ps)
+     - 2,948
+
+- Trial 8 showed that the global-route estimate does not count double spacing:
+  the root's net, the same 114 um wire with one load as in trial 7, read
+  76.6 ps against 47.2 ps with double width, and the mean came out 70 ps later.
+  On that estimate 7 SRAM taps led by more than 85 ps at FF and moved down to
+  the quarter nodes, where they led by 7.2 to 26.6 ps. Trial 8 was stopped in
+  its detailed route.
+- Trial 9 was taken through detailed routing and the final stage and stopped
+  in the base ECO. Its router ran 1 h 46 min and left 30 "Rect Only" violations
+  on M4 and M5, all on the double-width nets (63 of them, with 4 others, after
+  45 iterations; build F's route ended clean after 7): a double-width wire
+  breaks the rectangles-only rule of M4 and M5 where it meets a via. Trial 7's
+  route had left 18 of them, on the quarter nodes' nets.
+- Trial 10 takes one buffer out of every path, 10.7 ps of mean at SS on the
+  estimate. Trial 10 was stopped before its detailed route for trial 11.
+- The 2,948 hold buffers of trial 10 against 1,197 in trial 9 take the same
+  area (+0.9% in both): the repair met about 1,970 hold misses in both, worst
+  -34.4 and -34.6 ps at ``u_ingress.skid_source[30]`` on the placement
+  estimate, and chose smaller buffers in trial 10.
+
+Trials 11 to 13: the rule that the router draws
+-----------------------------------------------
+
+Trial 11 is trial 10 with the wire rule changed after the tree is timed: the
+tree stage times and balances the tree with double width and spacing on its
+global route, where the estimate agrees with the extraction, and then gives the
+nets the rule of double spacing alone, which the router can draw. It was stopped
+in its global route for trial 12, which also reads the SDC again on the global
+route's parasitics before the port registers are judged: the port delays refer
+to the register nearest the mean arrival, which the first reading had chosen
+with no wire parasitics (``u_apb.acknowledge`` at the west end in trials 10
+and 11, ``u_way2.slice[55]`` in trial 12). The hold repair of the stage then met
+1,962 misses and added 2,939 buffers, as in trial 10. Trial 12's stage gave the
+same tree as trial 10's (342.8 ps mean, 32.1 ps skew at SS); its global route
+had no overflow, added 285 hold buffers and made no clock edit (no FLW-0767).
+Its detailed route ended clean after 7 iterations in 25 minutes. The base ECO
+changed 38 cells in its first pass and 1 in its second, and made no clock edit:
+its SRAM lead guard named ``u_way0.u_key.u_macro`` (39.6 ps at FF, under the
+guard's 40 ps) and left it (FLW-0794), since it resizes only the stock tree's
+BUFx4 taps. The whole run from the tree stage
+to the base ECO took 82 minutes at 8 threads.
+
+Trial 12 measured with ``make clock-report`` on the final database of the base
+revision (after the base ECO) and its extracted SPEF; ``make clock-report``
+passes, with the tree targets judged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Mean register insertion (ps), target 350 at SS
+     - 326.5
+     - 267.0
+     - 236.2
+   * - Register skew (ps), target 60 at SS
+     - 29.6
+     - 28.2
+     - 29.3
+   * - Port register skew (ps)
+     - 24.8
+     - 23.5
+     - 24.2
+   * - Worst clock tree slew (ps), target 60 at SS, func and shift
+     - 59.8 (``clock_spine_0/A``, the trunk's net)
+     - 58.3
+     - 58.8
+   * - SRAM lead, least and most (ps), at least 35 at FF
+     - not judged
+     - not judged
+     - 39.6 (way-0 key) to 81.8
+   * - Hold at the SRAM inputs, worst (ps)
+     - not read
+     - not read
+     - +35.8
+   * - Worst setup slack, all timed endpoints (ps)
+     - +62.8
+     -
+     -
+   * - Skew term of the worst setup path (ps)
+     - -23.4
+     -
+     -
+
+The worst setup path at SS is ``u_way3.key_e2[117]`` to
+``u_select.pointer_e3[2]``, +62.8 ps with a skew term of -23.4 ps; release
+1.3's stock tree gave that kind of path +45.6 ps and -58.0 ps. The tree has 540
+buffers (48 BUFx24, 488 BUFx12 and one BUFx16f in SLVT, three BUFx12 in LVT),
+135.9 um2, against release 1.3's 991 buffers and 214.0 um2.
+
+Left open after trial 12: the trunk's 111 um net reads 59.8 ps at SS, 0.2 ps
+under the target, with 13.8 fF against the root's 7.9 fF on a net of the same
+length (35.9 ps), since it runs along the busier middle of the band. The
+SRAM leads of the way-0 key and age macros (39.6 and 40.4 ps at FF) are the
+least, at the level of the half-spine node. Trial 13 moves the trunk buffer
+from half way to 57% of the way, where the two nets' slews should come out
+about equal.
