@@ -397,9 +397,16 @@ the same wire: a driven trunk from the pin, a balanced spine along the band abov
 the macros, taps on an even pitch, and a local tree under each tap. The flow
 builds it with ``flow/clock_spine.tcl`` when ``CLOCK_TREE=spine`` is set, and
 release 1.3's stock tree (below) otherwise. The plan below is the one built by
-trial 12 of ``runs/clock_spine_trials.rst``; the first plan, as reviewed in the
+trial 13 of ``runs/clock_spine_trials.rst``; the first plan, as reviewed in the
 Design review (cases C1 to C7), put the spine roots at the middle with 113 um
 nets, which the extraction of trial 7 showed too slow.
+
+.. figure:: images/clock_tree.png
+
+   The designed tree of clk on trial 13's routed base database, drawn by
+   ``make clock-image``: each driver is joined to its loads by straight lines,
+   wider for the levels nearer the pin. The trunk and spine levels share the band
+   along the north edge. It is a trial's picture, not a release's.
 
 Every register reaches the pin through nine buffers, so the insertion delay is
 that of about 400 um of buffered wire to the quarter nodes plus three local
@@ -428,12 +435,12 @@ runs the whole length. Their nets run along the band on M4.
      - 1 BUFx24
      - 3, beside the pin
      - the trunk buffer
-     - 114 um, one load
+     - 127 um, one load
    * - Trunk ``clock_trunk``
      - 1 BUFx24
-     - 114
+     - 131, 57% of the way to the middle
      - the centre buffer
-     - 113 um, one load
+     - 97 um, one load
    * - Centre ``clock_spine_0``
      - 1 BUFx24
      - 227
@@ -469,8 +476,11 @@ plan fed the spine roots from the trunk at the middle, so that their nets ran
 113 um back to the half-spine nodes with the SRAM nodes and feeds on them. In
 trial 7's extraction those nets read 97 and 148.5 ps of slew at SS, and the
 west half arrived 17 to 20 ps after the east. Here no net below the trunk
-reaches more than 57 um from its driver, and the two 114 um nets of the root and
-the trunk carry one load each (47.2 ps of slew on the root's net in trial 7).
+reaches more than 57 um from its driver, and the nets of the root and the trunk
+carry one load each. With the trunk buffer half way (trial 12) the root's 110 um
+net read 7.9 fF and 35.9 ps of slew at SS and the trunk's 111 um net, along the
+busier middle of the band, 13.8 fF and 59.7 ps, so the trunk buffer stands at
+57% of the way, where the two read 47.2 and 49.1 ps (trial 13).
 The centre buffer splits the halves at the middle, so both halves see the same
 wire.
 
@@ -594,7 +604,7 @@ clock pin. No clock cell is changed after this stage. The global route hook
 leaves the tree alone, and the base ECO's clock guards match only the stock
 tree's cells.
 
-The budget below is read on trial 12's final-stage database, before the base
+The budget below is read on trial 13's final-stage database, before the base
 ECO, with its extracted SPEF: each stage's buffer, from input to output, and the
 wire to the next stage's input.
 
@@ -612,63 +622,63 @@ wire to the next stage's input.
      -
      - 5.9
    * - Root, BUFx24
-     - 25.6
-     - 11.0
+     - 25.7
+     - 14.8
      - 15.9
-     - 11.2
+     - 15.2
    * - Trunk, BUFx24
-     - 28.1
-     - 18.9
-     - 18.9
-     - 19.1
+     - 30.3
+     - 15.1
+     - 20.3
+     - 15.3
    * - Centre, BUFx24
-     - 34.3
-     - 13.8
-     - 22.4
-     - 14.5
+     - 32.9
+     - 12.5
+     - 21.5
+     - 13.1
    * - West spine root, BUFx24
-     - 30.5
-     - 8.5
-     - 20.2
+     - 30.1
+     - 8.6
+     - 19.9
      - 8.8
    * - West half-spine node, BUFx24
      - 28.1
-     - 5.7
-     - 18.8
-     - 5.8
+     - 6.3
+     - 18.9
+     - 6.4
    * - Quarter node 0, BUFx24
-     - 26.1
-     - 12.7
-     - 17.3
-     - 13.1
+     - 26.4
+     - 12.1
+     - 17.4
+     - 12.5
    * - Tap 1, BUFx24
-     - 29.2
+     - 28.9
      - 1.0
-     - 19.7
+     - 19.4
      - 1.2
    * - Branch, BUFx12
-     - 28.1
-     - 2.4
-     - 17.6
-     - 2.5
+     - 28.0
+     - 2.3
+     - 17.5
+     - 2.6
    * - Leaf, BUFx12
-     - 28.5
-     - 1.0
+     - 28.4
+     - 0.8
      - 17.6
-     - 1.2
+     - 0.8
    * - Register clock pin (late arrival)
-     - 343.9
+     - 342.7
      -
-     - 251.7
+     - 250.2
      -
 
 The figures are late arrivals, with the 5% derate, on the path to
 ``u_way0.key_stage[23]`` under tap 1 at the west end. On the path to
-``u_result.out_word[23]`` under tap 12 in the east the register reads 354.2 ps
-at SS, and on a gated register under gate 3, 349.3 ps. Over all registers, midway
-between early and late, the mean is 326.2 ps at SS and 236.0 ps at FF, and the
-skew 29.0 ps and 29.1 ps. The wire of the two 114 um nets costs 11 and 19 ps at
-both corners, as wire does, while the buffers run 35% faster at FF.
+``u_result.out_word[23]`` under tap 12 in the east the register reads 354.8 ps
+at SS, and on a gated register under gate 3, 350.8 ps. Over all registers, midway
+between early and late, the mean is 326.7 ps at SS and 236.2 ps at FF, and the
+skew 28.1 ps and 27.6 ps. The wire of the root's and the trunk's nets costs 15 ps each at
+both corners, as wire does, while the buffers run about 35% faster at FF.
 
 The targets are a mean insertion of at most 350 ps at SS and a skew of at most
 60 ps over all ``clk`` registers, and 60 ps of slew at every pin of the tree at
@@ -677,7 +687,7 @@ fails where one is missed once ``CLOCK_TREE=spine`` is the flow.
 
 Two registers in the same column share everything down to their tap. Two
 registers in different halves share the root, the trunk and the centre buffer,
-128.3 ps at SS (late), so that about 215 to 225 ps of each side is not common and
+129.2 ps at SS (late), so that about 215 to 225 ps of each side is not common and
 takes the 5% derate. The 1.0 GHz revision may only resize clock buffers in place, and
 the BUFx24 levels can only be weakened there.
 

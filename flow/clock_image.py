@@ -19,7 +19,7 @@ from layout_image import (  # noqa: E402
 # each is drawn much wider than the level below it and shows as a border around it.
 LEVELS = [
     ("trunk", ["clock_root", "clock_trunk"], UNIT_COLOURS[3], 9.0),
-    ("spine 0", ["clock_spine_0_*"], UNIT_COLOURS[9], 7.0),
+    ("spine 0", ["clock_spine_0", "clock_spine_0_*"], UNIT_COLOURS[9], 7.0),
     ("spine 1", ["clock_spine_1_*"], UNIT_COLOURS[4], 4.0),
     ("spine 2", ["clock_spine_2_*"], UNIT_COLOURS[8], 2.4),
     ("taps", ["clock_tap_*"], UNIT_COLOURS[1], 1.8),

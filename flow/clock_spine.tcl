@@ -172,10 +172,11 @@ set registers [lsort -index 0 $registers]
 utl::info FLW 801 "clk: [llength $registers] registers, [llength $gates] clock gates, [llength $srams] SRAMs."
 
 # TRUNK
-# The root stands beside the pin, and one trunk buffer at a quarter of the strip
-# drives the spine's centre buffer in the middle. Each of the two nets is 114 um
-# long with one load; the root's net read 47.2 ps of slew at SS in the extraction
-# of trial 7, while a 113 um net with five loads reached 148 ps.
+# The root stands beside the pin, and one trunk buffer drives the spine's centre
+# buffer in the middle, each net with one load. The trunk buffer stands at 57% of
+# the way, where the two nets' extracted slews come out about equal: with it at
+# half way (trial 12) the root's 110 um net read 7.9 fF and 35.9 ps at SS, and the
+# trunk's 111 um net, along the busier middle of the band, 13.8 fF and 59.7 ps.
 set middle [expr {($core_x0 + $core_x1) / 2}]
 set quarter [expr {($core_x1 - $core_x0) / 4}]
 set eighth [expr {$quarter / 2}]
@@ -183,7 +184,8 @@ foreach iterm [$clock_net getITerms] {
   $iterm disconnect
 }
 set root [clock_buffer clock_root BUFx24_ASAP7_75t_SL $clock_net [expr {$core_x0 + 1.0}] $spine_y]
-set trunk [clock_buffer clock_trunk BUFx24_ASAP7_75t_SL [output_net $root] [expr {$core_x0 + $quarter}] $spine_y]
+set trunk [clock_buffer clock_trunk BUFx24_ASAP7_75t_SL [output_net $root] \
+             [expr {$core_x0 + 0.57 * ($middle - $core_x0)}] $spine_y]
 
 # SPINE
 # A binary tree along the strip: the centre buffer in the middle, spine roots an

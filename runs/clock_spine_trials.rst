@@ -296,6 +296,14 @@ The worst setup path at SS is ``u_way3.key_e2[117]`` to
 buffers (48 BUFx24, 488 BUFx12 and one BUFx16f in SLVT, three BUFx12 in LVT),
 135.9 um2, against release 1.3's 991 buffers and 214.0 um2.
 
+A sign-off run of its own on trial 12's base database (``signoff run`` with
+``--only timing,power,ir,routing,equiv``, SIGNOFF PARTIAL, all 12 checks run
+passed) gave setup +62.8, +181.2 and +235.8 ps and hold +35.4, +21.1 and
++11.9 ps at SS, TT and FF in the func mode, 86.63 mW on the workload (release
+1.3: 89.0 mW), a static drop of 1.80% on VDD and 2.08% on VSS, a worst register
+clock pin slew of 41.3 ps at TT (release 1.3: 49.9 ps) and port registers within
+13.3 ps of their mean at SS (release 1.3: 41.8 ps, limit 52.1 ps).
+
 Left open after trial 12: the trunk's 111 um net reads 59.8 ps at SS, 0.2 ps
 under the target, with 13.8 fF against the root's 7.9 fF on a net of the same
 length (35.9 ps), since it runs along the busier middle of the band. The
@@ -303,3 +311,107 @@ SRAM leads of the way-0 key and age macros (39.6 and 40.4 ps at FF) are the
 least, at the level of the half-spine node. Trial 13 moves the trunk buffer
 from half way to 57% of the way, where the two nets' slews should come out
 about equal.
+
+Trial 13: the trunk buffer moved
+--------------------------------
+
+Trial 13 is trial 12 with the trunk buffer at 57% of the way from the root to
+the centre (x = 131 um) instead of half way, so that the root's net runs 127 um
+in the quiet west part of the band and the trunk's 97 um. The stage's global
+route gave 342.9 ps mean and 32.6 ps skew at SS; the route ended clean after 7
+iterations; the base ECO changed 29 cells in its first pass and 1 in its
+second, and made no clock edit. The run from the tree stage to the base ECO
+took 77 minutes at 8 threads. ``make clock-report`` on the base revision's
+final database passes, with the tree targets judged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Mean register insertion (ps), target 350 at SS
+     - 326.8
+     - 267.3
+     - 236.2
+   * - Register skew (ps), target 60 at SS
+     - 28.4
+     - 26.4
+     - 27.6
+   * - Port register skew (ps)
+     - 23.6
+     - 21.9
+     - 23.0
+   * - Worst clock tree slew (ps), target 60 at SS, func and shift
+     - 49.1 (``clock_spine_0/A``)
+     - 47.3
+     - 47.7
+   * - SRAM lead, least and most (ps), at least 35 at FF
+     - not judged
+     - not judged
+     - 40.6 (way-0 key) to 81.1
+   * - Hold at the SRAM inputs, worst (ps)
+     - not read
+     - not read
+     - +35.8
+   * - Worst setup slack, all timed endpoints (ps)
+     - +59.2
+     -
+     -
+   * - Skew term of the worst setup path (ps)
+     - -33.4
+     -
+     -
+
+The root's net now reads 47.2 ps at the trunk buffer and the trunk's 49.1 ps at
+the centre buffer. The worst setup path at SS lies inside way 3
+(``u_way3.slice_refresh_e2`` to ``u_way3.slice[50]``).
+
+A sign-off run of its own on trial 13's base database (``--only
+timing,power,ir,routing,equiv``, SIGNOFF PARTIAL, all 12 checks run passed) gave
+setup +59.2, +179.7 and +232.6 ps and hold +25.7, +19.2 and +12.3 ps at SS, TT
+and FF in the func mode, 86.62 mW on the workload, a static drop of 1.80% on VDD
+and 2.08% on VSS, a worst register clock pin slew of 30.8 ps at TT and port
+registers within 12.1 ps of their mean at SS. In that run's table of instance
+power the 540 tree buffers draw 5.60 mW; in release 1.3's (build F's base
+sign-off) its 991 tree buffers draw 7.17 mW. The 8 clock gates read 0 mW in
+both tables.
+
+Before and after, base revision at 960 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3, stock tree (build F)
+     - Trial 13, designed tree
+   * - Setup at SS, TT, FF (ps)
+     - +45.6, +183.5, +242.4
+     - +59.2, +179.7, +232.6
+   * - Hold at SS, TT, FF (ps)
+     - +12.5, +15.9, +11.9
+     - +25.7, +19.2, +12.3
+   * - Skew term of the worst setup path at SS (ps)
+     - -58.0
+     - -33.4
+   * - Skew and mean insertion at SS (ps)
+     - 139.2 and 403.6
+     - 28.4 and 326.8
+   * - Clock tree buffers, area, power
+     - 991, 214.0 um2, 7.17 mW
+     - 540, 135.9 um2, 5.60 mW
+   * - Hold buffers added in the clock tree and global route stages
+     - 2,687 and 1,257
+     - 2,941 and 264
+   * - Total power on the workload
+     - 89.03 mW
+     - 86.62 mW
+   * - Static drop, VDD and VSS
+     - 2.17% and 2.08%
+     - 1.80% and 2.08%
+   * - Design area (final report)
+     - 25,094 um2
+     - 24,645 um2
+
+The 1.0 GHz revision has not been built on the designed tree.

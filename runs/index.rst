@@ -213,6 +213,41 @@ clock tree is with ideal clocks. Area counts cells, taps and macros.
      - 0
      - 0
      - 25,094
+   * - :doc:`clock_spine_trials`
+     - Trial 7: designed clock tree (``CLOCK_TREE=spine``) on build F's
+       placement, 113 um spine nets
+     - Base ECO; ``make clock-report`` fails on 148.5 ps of tree slew at SS
+       and SRAM leads of 10.5 ps at FF
+     - +15.8 (clock report)
+     -
+     -
+     - 0
+     - 0
+     - 24,673
+   * - :doc:`clock_spine_trials`
+     - Trial 12: no spine net over 57 um from its driver, double spacing
+       routed, tree timed with double width
+     - Base ECO; ``make clock-report`` passes (326.5 ps mean, 29.6 ps skew,
+       59.8 ps slew at SS); timing, power, drop, routing and equivalence
+       checks of the sign-off pass
+     - +62.8
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 24,645
+   * - :doc:`clock_spine_trials`
+     - Trial 13: trial 12 with the trunk buffer at 57% of the way to the
+       middle
+     - Base ECO; ``make clock-report`` passes (326.8 ps mean, 28.4 ps skew,
+       49.1 ps slew at SS); timing, power, drop, routing and equivalence
+       checks of the sign-off pass
+     - +59.2
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 24,645
 
 Function checks:
 
