@@ -60,10 +60,20 @@ figures behind the open items (earlier releases: `runs/release_1_1.rst`,
 
 ## Open items
 
-- The clock tree is the tree builder's stock tree, mended after placement and
-  on the global route. Its skew over all `clk` registers is 129 to 139 ps at
-  SS, and its mean insertion delay about 405 ps at SS. A designed clock
-  distribution is planned in Physical design, Clock tree (`doc/physical.rst`).
+- The released clock tree is the tree builder's stock tree, mended after
+  placement and on the global route: 129 to 139 ps of skew over all `clk`
+  registers and a mean insertion delay of 404 to 409 ps at SS. The designed
+  distribution (Physical design, Clock tree, in `doc/physical.rst`) is built
+  by `make CLOCK_TREE=spine` and is not yet released. On trial 13's routed
+  base database, built from the flow of commit aa0bf53, `make clock-report`
+  passes with the tree's targets judged: 326.8 ps mean insertion and 28.4 ps
+  skew at SS, at most 49.1 ps of slew at any clock tree pin at SS in both
+  modes, SRAM leads of 40.6 to 81.1 ps at FF; setup is +59.2 ps at SS on the
+  sign-off's timing (`runs/clock_spine_trials.rst`).
+  Release 2.0 still has to build both revisions on it: the 1.0 GHz rounds resize
+  only the stock tree's LVT buffers and SRAM taps, the parts that only the stock
+  tree needs are still in the flow, and the clock picture in `doc/images` is
+  the trial's.
 - The 8 um reach of the off-access reroute is not proved, and a route that
   stops would end the run with DRT-1231 in the log. The reroute makes each ECO
   route take about 20 minutes or more.
@@ -116,7 +126,8 @@ and does not contain.
 | `make eco1g` | A copy of that database with the rounds of `eco/` applied, the flow variant `eco1g` (the 1.0 GHz revision) |
 | `make signoff` | Both revisions built, each revision's views written, then its sign-off (`signoff/mgt.toml`, `signoff/mgt_eco.toml`) and own checks, failing where any fails. The sign-off compares the abstract and the models committed in `views/` with the views written. For the 1.0 GHz revision the count of changed cells is checked against 5%. The base revision's checks run while the 1.0 GHz rounds are built, logged in `build/signoff_base.log`. |
 | `make own-checks` | Scan shift through every chain, the four-state reset check on RTL and gates, and the SLVT share |
-| `make clock-report` | Insertion delay, port register spread, SRAM clock lead, hold at the SRAM inputs, and the setup slack spread at SS, TT and FF |
+| `make clock-report` | Insertion delay and skew of the registers, the slew at every clock tree pin in both modes, port register spread, SRAM clock lead, hold at the SRAM inputs, the skew term of the worst paths, and the setup slack spread at SS, TT and FF |
+| `make clock-image` | The picture of the designed clock tree, `doc/images/clock_tree.png` |
 | `make macro-power` | Each macro's power against its planned figure |
 | `make handoff` | Both revisions built, their hand-off views written into `build/handoff/` (GDS, LEF abstract, netlists, SPEF, SDC, and late and early Liberty timing models of the `func` and `shift` modes at SS, TT and FF), and the model check on them |
 | `make model-check` | The model check alone on the views written. It times the block's ports with the netlist and SPEF and with the models at 13 contexts, and fails where a model is more than 2 ps or 1% optimistic (Integration notes, Timing models and Model check). |
