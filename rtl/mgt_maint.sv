@@ -162,8 +162,8 @@ module mgt_maint (
   end
 
   // JOBS
-  // A pending command goes ahead of the next sweep step, but never into
-  // the middle of one.
+  // The next job is chosen when the last one has ended, a pending command
+  // first: a command waits for at most one sweep step, never inside one.
   logic       job_active;
   logic       job_sweep;
   logic       job_phase;
