@@ -274,6 +274,16 @@ base. ``scripts/eco_count.py`` counts them by instance name and master and
 fails above 5%. That allows at most about 5 points more SLVT, so the base
 revision keeps SLVT near 20% of cells against the 35% cap.
 
+The ECO runs in rounds, each on the database of the one before. After every
+round the cell count and the SLVT share are checked, ``scripts/frozen_macros.py``
+holds the 14 macros to the base (same instances, masters, origins, orientation
+and placement status), and the sign-off's ``equiv`` and ``rtl`` prove the
+round's database equivalent to the synthesized netlist and to the frozen RTL,
+before the next round starts. The sign-off of the revision holds its logic,
+pins, pin order, outline and clock tree to the base (``frozen``), and the layers
+that only the power grid uses, V7, M8, V8 and M9, since the rounds route signals
+on M2 to M7.
+
 Power and drop
 --------------
 

@@ -17,6 +17,11 @@ ECO1G_BASE ?= eco
 ECO1G_ORFS = $(ORFS) NUM_CORES=$(ECO1G_THREADS) FLOW_VARIANT=eco1g
 ECO1G_COUNT = python3 $(FLOW_PROJECT)/scripts/eco_count.py $(ECO1G_RESULTS)/6_eco_start.odb
 ECO1G_VT_SHARE = python3 $(FLOW_PROJECT)/scripts/vt_share.py
+ECO1G_MACROS = python3 $(FLOW_PROJECT)/scripts/frozen_macros.py $(ECO1G_RESULTS)/6_eco_start.odb
+# The sign-off's proofs of equivalence to the synthesized netlist and to the frozen
+# RTL on one round's database (-D database=eco1g/6_eco_roundN), each round's in a
+# folder of its own.
+ECO1G_PROOF = signoff run signoff/mgt_eco.toml -D flow=$(FLOW_BUILD) -j $(SIGNOFF_CORES) --only equiv,rtl
 
 .PHONY: eco1g eco1g-start signoff-eco1g $(addprefix eco1g-round,$(ECO1G_ROUNDS))
 
@@ -34,8 +39,13 @@ eco1g-start: $(ECO1G_BASE)
 
 # ROUNDS
 # Round N reads the database of the stage before it and writes 6_eco_roundN.odb with
-# its SDC. The count of changed cells against the start and the SLVT share are
-# checked after every round, so that a round over either limit stops the make.
+# its SDC. After every round the count of changed cells against the start and the
+# SLVT share are checked; then the macros are held to the start, and the sign-off
+# proves the round's database equivalent to the synthesized netlist and to the
+# frozen RTL. The make stops at the first round that breaks a limit, moves a macro
+# or changes the logic. The macro check and the proof have a stamp of their own, so
+# that a change to them, the sign-off configuration or the RTL runs them again, not
+# the round.
 ECO1G_STAGES = start $(addprefix round,$(ECO1G_ROUNDS))
 
 define ECO1G_ROUND
@@ -51,6 +61,12 @@ ECO1G_ROUND$(1)_INPUTS = $(FLOW_STAMPS)/eco1g_$(2) \
   $(FLOW_PROJECT)/scripts/clock_report.tcl \
   $(FLOW_PROJECT)/constraints/func.sdc \
   "dont_use=$(FLOW_DONT_USE)" "threads=$(ECO1G_THREADS)"
+ECO1G_PROOF$(1)_INPUTS = $(FLOW_STAMPS)/eco1g_round$(1) \
+  $(FLOW_PROJECT)/scripts/frozen_macros.py \
+  $(FLOW_PROJECT)/signoff/mgt_eco.toml \
+  $(FLOW_PROJECT)/signoff/mgt.limits.toml \
+  $(FLOW_PROJECT)/design.json \
+  '$(FLOW_PROJECT)/rtl/*.sv'
 
 eco1g-round$(1): eco1g-$(2)
 	@if $$(STAMP) check $$(FLOW_STAMPS)/eco1g_round$(1) $$(ECO1G_ROUND$(1)_INPUTS) \
@@ -66,6 +82,14 @@ eco1g-round$(1): eco1g-$(2)
 	  $$(ECO1G_COUNT) $$(ECO1G_RESULTS)/6_eco_round$(1).odb && \
 	  $$(ECO1G_VT_SHARE) $$(ECO1G_RESULTS)/6_eco_round$(1).odb && \
 	  $$(STAMP) write $$(FLOW_STAMPS)/eco1g_round$(1) $$(ECO1G_ROUND$(1)_INPUTS); \
+	fi && \
+	if $$(STAMP) check $$(FLOW_STAMPS)/eco1g_proof$(1) $$(ECO1G_PROOF$(1)_INPUTS); then \
+	  echo "eco1g-round$(1): proof up to date"; \
+	else \
+	  rm -f $$(FLOW_STAMPS)/eco1g_proof$(1) && \
+	  $$(ECO1G_MACROS) $$(ECO1G_RESULTS)/6_eco_round$(1).odb && \
+	  $$(ECO1G_PROOF) -D database=eco1g/6_eco_round$(1) --out build/signoff/mgt_eco_round$(1) && \
+	  $$(STAMP) write $$(FLOW_STAMPS)/eco1g_proof$(1) $$(ECO1G_PROOF$(1)_INPUTS); \
 	fi
 endef
 $(foreach round,$(ECO1G_ROUNDS),$(eval $(call ECO1G_ROUND,$(round),$(word $(round),$(ECO1G_STAGES)))))
@@ -101,4 +125,5 @@ signoff-eco1g: eco1g
 	  $(ECO1G_SIGNOFF_ARGS) || failed=1; \
 	$(ECO1G_COUNT) $(ECO1G_RESULTS)/6_final.odb || failed=1; \
 	$(ECO1G_VT_SHARE) $(ECO1G_RESULTS)/6_final.odb || failed=1; \
+	$(ECO1G_MACROS) $(ECO1G_RESULTS)/6_final.odb || failed=1; \
 	exit $$failed

@@ -1,22 +1,28 @@
 include = "signoff/mgt.limits.toml"
 design = "design.json"
 
-# Another build folder is given with -D flow=FOLDER.
+# Another build folder is given with -D flow=FOLDER. Each round's proof reads that
+# round's database, given with -D database=eco1g/6_eco_roundN.
 [vars]
 flow = "build/flow"
+database = "eco1g/6_final"
 
 [files]
 synth = "$flow/results/asap7/mgt/base/1_2_yosys.v"
-odb = "$flow/results/asap7/mgt/eco1g/6_final.odb"
+odb = "$flow/results/asap7/mgt/$database.odb"
 gds = "$flow/results/asap7/mgt/eco1g/6_final.gds"
 
 # FROZEN BASE
 # The 1.0 GHz revision starts from the base revision's routed database and may only
 # resize, swap Vt and add data buffers. A clock buffer resized in place is the only
 # change that goes under except.
+# The rounds route signals on M2 to M7, so the layers that only the power grid
+# uses, V7 to M9, are held too. The sign-off has no key for the macros:
+# scripts/frozen_macros.py holds them after every round and in make signoff-eco1g.
 [frozen]
 start = "$flow/results/asap7/mgt/eco/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
 # The base revision's ECO already resizes the SRAM clock taps whose lead at FF is
 # under 40 ps, so the rounds change no clock tree cell.
 reason = "timing ECO of the frozen base database for the 1.0 GHz clock"
