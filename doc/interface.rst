@@ -546,10 +546,11 @@ Commands
 
 A write to CMD starts a command. STATUS.BUSY is set from the write until the
 command has finished, and for a command that reads the table the staged words
-are then in place. NONE and SWEEP do not set STATUS.BUSY. A pending command
-is served before the next sweep step, never between a step's read and its
-write. Staged words are moved to and from the table by
-commands, a whole word in one maintenance slot.
+are then in place. NONE and SWEEP do not set STATUS.BUSY. A command waits for
+at most one sweep step, the rest of the step in progress or the whole step that
+the engine has already begun, and is never served between a step's read and
+its write. Staged words are moved to and from the table by commands, a whole
+word in one maintenance slot.
 
 .. list-table::
    :header-rows: 1
@@ -643,9 +644,15 @@ Maintenance slots
 
 Commands and the sweep are served one at a time by one engine, so a
 read-modify-write is never interleaved with another write. The engine takes at
-most one slot in any 256 consecutive cycles. A command waits for the current
-sweep step to finish. A command's latency is therefore at most about 1,000
-cycles plus the APB crossing.
+most one slot in any 256 consecutive cycles. It chooses its next job when the
+last one has ended, in the tenth cycle after that job's last slot, and takes a
+pending command before the sweep. STATUS.BUSY of a command reads 0 at the latest
+in the 768th ``clk`` cycle after the cycle in which its CMD write reaches the
+core, or the 1,024th for a REFRESH. The worst case is a command that arrives as
+the engine begins a sweep step: up to 246 cycles to the step's read slot, 256 to
+its write slot, 256 to each of the command's slots, and 10 cycles from the
+command's last slot until BUSY falls. The APB crossing adds its own cycles
+before the write reaches the core and before the STATUS read sees BUSY fall.
 
 Concurrent requests
 -------------------
@@ -666,7 +673,9 @@ Concurrent requests
    * - Configuration write and lookups in flight
      - Either value, as in Results
    * - Core reset during an APB transfer
-     - The transfer ends once, with ``apb_pslverr`` high and no effect
+     - The transfer ends once, refused (``apb_pslverr`` high, no effect) or,
+       when the core performed it before the reset took effect, served, with
+       any write then cleared by the reset
    * - APB reset during an APB transfer
      - The transfer is abandoned and gets no ``apb_pready``. Its write, if any,
        is performed whole once or not at all
@@ -676,7 +685,10 @@ Resets
 
 Both resets are asynchronous inputs. Each is synchronized in its own clock
 domain on assertion and on release, so every flop sees it at the same edge.
-Every clock must run while its reset is asserted. In test mode
+Every clock must run while its reset is asserted. At other times ``apb_clk``
+may stop between transfers, lookups going on, and ``clk`` may stop while no
+lookup, command, sweep or transfer is in progress; the aging timer does not
+count while ``clk`` is stopped. In test mode
 (``test_mode`` = 1) the synchronizers are bypassed.
 
 Core reset

@@ -260,5 +260,8 @@ Releases:
 
 Decisions:
 
+- :doc:`command_latency`: the worst command latency of the maintenance engine,
+  768 cycles and 1,024 for a REFRESH, counted from the RTL and measured on a
+  simulation of the engine alone.
 - :doc:`rtl_freeze`: the RTL freeze and the outline fixed from the frozen
   netlist's areas.

@@ -91,7 +91,9 @@ figures behind the open items (earlier releases: `runs/release_1_1.rst`,
   counter, which needs 2^27 events, and in the second draw the way-3 lookup
   qualifier stuck at 1, which changes no output, a half-cycle clock inversion
   on one walk entry, which a zero-delay simulation cannot show, and a 4-cycle
-  delay of STATUS.BUSY, which the specification's loose command bound allows.
+  delay of STATUS.BUSY, which stays within the specification's command bound
+  of 768 cycles (1,024 for a REFRESH), since the longer settle also delays the
+  engine's choice of its next job (`runs/command_latency.rst`).
 
 ## Layout of the repository
 
@@ -123,8 +125,8 @@ and does not contain.
 | `make bench`, `make vectors` | The testbench alone, and a rewrite of the model vectors |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make final` | The flow stages, on 8 threads, a fixed count (`FLOW_THREADS`) that is part of each stage's inputs |
 | `make eco` | The base revision's timing ECO on the routed database, in two passes: `flow/eco.tcl` (clock sinks, slew, setup and hold), then `eco/base_round.tcl` on the extracted result of the first (SRAM clock taps and hold). It writes the flow variant `eco`, the base revision's database. |
-| `make eco1g` | A copy of that database with the rounds of `eco/` applied, the flow variant `eco1g` (the 1.0 GHz revision) |
-| `make signoff` | Both revisions built, each revision's views written, then its sign-off (`signoff/mgt.toml`, `signoff/mgt_eco.toml`) and own checks, failing where any fails. The sign-off compares the abstract and the models committed in `views/` with the views written. For the 1.0 GHz revision the count of changed cells is checked against 5%. The base revision's checks run while the 1.0 GHz rounds are built, logged in `build/signoff_base.log`. |
+| `make eco1g` | A copy of that database with the rounds of `eco/` applied, the flow variant `eco1g` (the 1.0 GHz revision). After each round the changed cells are counted against 5%, the SLVT share is checked, `scripts/frozen_macros.py` holds the macros to the base, and the sign-off's `equiv` and `rtl` prove the round's database equivalent to the synthesized netlist and the frozen RTL (`build/signoff/mgt_eco_roundN`); the make stops at the first round that fails. |
+| `make signoff` | Both revisions built, each revision's views written, then its sign-off (`signoff/mgt.toml`, `signoff/mgt_eco.toml`) and own checks, failing where any fails. The sign-off compares the abstract and the models committed in `views/` with the views written. For the 1.0 GHz revision the count of changed cells is checked against 5% and the macros against the base; its sign-off also holds logic, pins, outline, clock tree and the power grid's own layers (V7 to M9) to the base. The base revision's checks run while the 1.0 GHz rounds are built, logged in `build/signoff_base.log`. |
 | `make own-checks` | Scan shift through every chain, the four-state reset check on RTL and gates, and the SLVT share |
 | `make clock-report` | Insertion delay and skew of the registers, the slew at every clock tree pin in both modes, port register spread, SRAM clock lead, hold at the SRAM inputs, the skew term of the worst paths, and the setup slack spread at SS, TT and FF |
 | `make clock-image` | The picture of the designed clock tree, `doc/images/clock_tree.png` |
