@@ -258,6 +258,12 @@ Releases:
 - :doc:`history`: what each release changed, the builds A to F behind
   releases 1.2 and 1.3, and the weaknesses left open.
 
+Builds:
+
+- :doc:`eco1g_proofs`: build G, the base revision rebuilt at commit 783722e
+  (11 stages equal to release 1.2's), and the checks of the rounds tried on
+  its base ECO database; the 1.0 GHz rounds not yet run.
+
 Decisions:
 
 - :doc:`command_latency`: the worst command latency of the maintenance engine,

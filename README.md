@@ -58,8 +58,19 @@ empty. `runs/history.rst` gives each release's changes, builds A to F and the
 figures behind the open items (earlier releases: `runs/release_1_1.rst`,
 `runs/release_1_0.rst`).
 
+Since commit 299dfc8 each 1.0 GHz round is proved equivalent to the
+synthesized netlist and the frozen RTL and its macros are checked before the
+next round starts, and the revision's frozen check also holds the power grid's
+own layers. The 1.0 GHz revision has not yet been built and signed off under
+these checks: its figures above are build F's, where `equiv` and `rtl` ran on
+the last round's database only and the grid's layers and the macros were not
+held. Build G, a clean checkout of commit 783722e, has rebuilt the base
+revision, whose stages equal release 1.2's (`runs/eco1g_proofs.rst`).
+
 ## Open items
 
+- The 1.0 GHz revision is to be built again with its rounds' proofs and macro
+  checks and signed off with the grid's layers held (Status).
 - The released clock tree is the tree builder's stock tree, mended after
   placement and on the global route: 129 to 139 ps of skew over all `clk`
   registers and a mean insertion delay of 404 to 409 ps at SS. The designed
