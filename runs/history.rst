@@ -1,9 +1,9 @@
 Release history
 ===============
 
-Release 1.3 is the current release of both revisions, built at commit c913608
-(build F). Its databases are release 1.2's, which a second clean checkout
-rebuilt stage for stage, where release 1.1's did not rebuild. Each release
+Release 1.4 is the current release of both revisions, built at commit 6946098
+(build G). Its databases are release 1.2's, which every clean checkout since
+has rebuilt stage for stage, where release 1.1's did not rebuild. Each release
 record gives the builds, times and sign-off reports in full.
 
 .. list-table::
@@ -25,6 +25,10 @@ record gives the builds, times and sign-off reports in full.
    * - 1.3
      - Build F, a clean checkout of commit c913608
      - ``runs/release_1_3.rst``
+   * - 1.4
+     - Build G, a clean checkout of commit 783722e for the base revision,
+       brought to commit 6946098 for the rest
+     - ``runs/release_1_4.rst``
 
 The builds named in the records:
 
@@ -56,6 +60,9 @@ The builds named in the records:
    * - F
      - Commit c913608
      - Release 1.3. The same as release 1.2 at all 15 stages.
+   * - G
+     - Commit 783722e, then 6946098
+     - Release 1.4. The same as release 1.2 at all 15 stages.
 
 Release 1.2
 -----------
@@ -175,6 +182,36 @@ compared the committed ``views/`` with the views just written.
 signoff/mgt.toml --release``, ``signoff run signoff/mgt_eco.toml --release``
 and ``make model-check`` then ran on build F's databases and views in runs of
 their own.
+
+Release 1.4
+-----------
+
+Release 1.4 proves the 1.0 GHz revision round by round and holds more of the
+frozen base (``runs/release_1_4.rst``). No target, RTL line, constraint or
+stage of the base revision changed, and the databases and figures are release
+1.2's:
+
+- After each round of ``eco/eco.mk``, before the next round starts,
+  ``scripts/frozen_macros.py`` holds the 14 macros to the base database
+  (instance, master, origin, orientation, placement status), and the
+  sign-off's ``equiv`` and ``rtl`` prove the round's database equivalent to
+  the synthesized netlist and the frozen RTL. The make stops at the first
+  round that fails. The check and the proof have a stamp of their own.
+- The 1.0 GHz revision's frozen check also holds the layers that only the
+  power grid uses, V7, M8, V8 and M9, and ``make signoff-eco1g`` runs the
+  macro check on the final database.
+- ``scripts/frozen_macros.py`` was seen to fail on a copy with one macro moved
+  by 2.16 um and on a netlist given in place of a database.
+- The interface specification states the command latency of the maintenance
+  engine as a number (Commands, Maintenance slots), and ``mgt_maint`` has a
+  comment changed, with the same netlist.
+
+Build G is a clean checkout of commit 783722e, in which ``make eco`` built the
+base revision. Brought to commit 6946098, whose changes are in none of the
+base stages' inputs, the same checkout ran ``make signoff SIGNOFF_ARGS=--record
+ECO1G_SIGNOFF_ARGS=--record``, which found the base stages up to date and built
+and checked the rest. The ``--release`` runs of both revisions ran from a
+second clone of 6946098 on build G's databases.
 
 Weaknesses left open
 --------------------

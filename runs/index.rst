@@ -248,6 +248,19 @@ clock tree is with ideal clocks. Area counts cells, taps and macros.
      - 0
      - 0
      - 24,645
+   * - :doc:`release_1_4`
+     - Build G: a clean checkout of 783722e (base revision), brought to
+       6946098 for the 1.0 GHz rounds and the sign-off
+     - Release 1.4: each 1.0 GHz round's macro check, ``equiv`` and ``rtl``
+       pass; both revisions SIGNOFF PASS with ``--record`` and
+       ``--release``, the grid's layers held; all 15 stages equal release
+       1.2's
+     - +45.6 (base), +21.3 (1.0 GHz)
+     - 0
+     - +11.9 (base), +12.0 (1.0 GHz)
+     - 0
+     - 0
+     - 25,094
 
 Function checks:
 
@@ -255,14 +268,8 @@ Function checks:
 
 Releases:
 
-- :doc:`history`: what each release changed, the builds A to F behind
-  releases 1.2 and 1.3, and the weaknesses left open.
-
-Builds:
-
-- :doc:`eco1g_proofs`: build G, the base revision rebuilt at commit 783722e
-  (11 stages equal to release 1.2's), and the checks of the rounds tried on
-  its base ECO database; the 1.0 GHz rounds not yet run.
+- :doc:`history`: what each release changed, the builds A to G behind
+  releases 1.2 to 1.4, and the weaknesses left open.
 
 Decisions:
 

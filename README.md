@@ -11,15 +11,16 @@ timing ECO.
 
 ![routed layout](doc/images/layout.png)
 
-The routed base revision of build C (the same as build F), 455 x 106 um. The 14
+The routed base revision of build C (the same as builds F and G), 455 x 106 um. The 14
 macros stand in one row along the south edge, with request pins on the north
 edge and result pins on the south edge at the east end. Cells are shaded by
 unit, approximately, as the netlist is flat.
 
 ## Targets and results
 
-The figures are from build F at commit c913608, the `--record` runs of
-`make signoff` and its own checks. They equal those of release 1.2's build C.
+The figures are from build G at commit 6946098, the `--record` runs of
+`make signoff` and its own checks. They equal those of release 1.2's build C
+and release 1.3's build F.
 
 | Target | Limit | Base, 960 MHz | 1.0 GHz revision | Where from |
 |---|---|---|---|---|
@@ -38,7 +39,7 @@ The figures are from build F at commit c913608, the `--record` runs of
 | Hold at the SRAM inputs, FF | 0 | +44.1 ps | +44.1 ps | `make clock-report` |
 | Macro power | 3, 5, 9 mW | within 10% each, 66.8 mW for 14 | within 10% each, 68.3 mW for 14 | `make macro-power` |
 | DRC, LVS, routing | clean | 0, 0, 0 | 0, 0, 0 | sign-off `drc`, `lvs`, `routing` |
-| Equivalence to the frozen RTL | proved | passed | passed, and the frozen checks | sign-off `equiv`, `rtl` |
+| Equivalence to the frozen RTL | proved | passed | passed after each round and on the final database, and the frozen checks | sign-off `equiv`, `rtl` |
 | Scan chain length | at most 500 flops | longest 250 of 32 chains, all flushed | longest 250, all flushed | `make scan-shift` |
 | Coverage of lines and branches | 90% | 100% and 100% | | sign-off `coverage` |
 | Mutants caught | 85% and 70% | 100% and 95% | | sign-off `mutants` |
@@ -49,28 +50,21 @@ planned 50,000 cells. Flat timing across a hierarchy does not apply.
 
 ## Status
 
-Release 1.3 (`runs/release_1_3.rst`), with the hand-off timing models, is
-current. It was built at commit c913608 (build F), whose figures are those
-above. Its databases equal release 1.2's (`runs/release_1_2.rst`) at all 15
-stages, and so do its recorded figures. No sign-off check and no own check fails on build F's databases, nor
-on release 1.2's builds C and D, and `signoff/pending` has been removed as
-empty. `runs/history.rst` gives each release's changes, builds A to F and the
-figures behind the open items (earlier releases: `runs/release_1_1.rst`,
-`runs/release_1_0.rst`).
-
-Since commit 299dfc8 each 1.0 GHz round is proved equivalent to the
-synthesized netlist and the frozen RTL and its macros are checked before the
-next round starts, and the revision's frozen check also holds the power grid's
-own layers. The 1.0 GHz revision has not yet been built and signed off under
-these checks: its figures above are build F's, where `equiv` and `rtl` ran on
-the last round's database only and the grid's layers and the macros were not
-held. Build G, a clean checkout of commit 783722e, has rebuilt the base
-revision, whose stages equal release 1.2's (`runs/eco1g_proofs.rst`).
+Release 1.4 (`runs/release_1_4.rst`) is current. Its figures, those above,
+come from build G at commit 6946098: one `make signoff` with `--record` in a
+clean checkout, whose base stages had been built there at commit 783722e with
+the same inputs, and a `--release` run of each revision. Each 1.0 GHz round
+was proved equivalent to the synthesized netlist and the frozen RTL, with its
+macros checked, before the next round started, and the revision's frozen check
+held the power grid's own layers. Both revisions read SIGNOFF PASS, and no own
+check fails. Build G's databases equal release 1.2's (`runs/release_1_2.rst`)
+at all 15 stages, and its recorded figures are release 1.2's. `signoff/pending`
+has been removed as empty. `runs/history.rst` gives each release's changes,
+builds A to G and the figures behind the open items (earlier releases:
+`runs/release_1_3.rst`, `runs/release_1_1.rst`, `runs/release_1_0.rst`).
 
 ## Open items
 
-- The 1.0 GHz revision is to be built again with its rounds' proofs and macro
-  checks and signed off with the grid's layers held (Status).
 - The released clock tree is the tree builder's stock tree, mended after
   placement and on the global route: 129 to 139 ps of skew over all `clk`
   registers and a mean insertion delay of 404 to 409 ps at SS. The designed
