@@ -565,6 +565,9 @@ Release 1.3's build F, a clean checkout of commit c913608, wrote the same
 views from its own databases (the sign-off's ``rebuilt`` check, 13 of 13 for
 each revision), and its model checks, inside ``make handoff`` and again as
 ``make model-check``, passed with the same figures (``runs/release_1_3.rst``).
+Release 1.4's build G, at commit 6946098, wrote them again, and the model
+checks inside its ``make handoff`` passed with the same figures
+(``runs/release_1_4.rst``).
 
 ``make handoff-base`` and ``make handoff-eco1g`` on build E's databases ran side
 by side at four sessions each, from 14:25 to 14:44 and 14:49: extraction,
